@@ -6,8 +6,7 @@ queries at once. You give it a query command, it fetches neighbor lists from
 the memory network over AXI4, sends batches of eight node IDs to the
 dot-product array, takes the distances back in any order, and sends you the
 best K entries of the query's queue when the search ends. This page gives
-everything that can be seen at the ports and registers. A reference model
-that follows it exactly is in ``model/``.
+everything that can be seen at the ports and registers, and the project's reference model follows it exactly.
 
 Every valid and ready pair follows the AXI rules. Valid never waits for
 ready, and the payload is held while valid is high. A transfer takes place
@@ -246,7 +245,9 @@ At most one read is outstanding for any node. A lookup for a node whose read
 is outstanding waits for that read. Reads for two nodes of one cache index
 (node ID bits 6:0) are never outstanding together: the later lookup waits
 until the first fill ends, and then misses. The cache holds 128 lines,
-direct mapped on node ID bits 6:0. Which requester is served first when
+direct mapped on node ID bits 6:0. A line is sent to the slices once for
+each query that waits on it, with that query's number, so queries that were
+coalesced onto one read each get their own copy. Which requester is served first when
 several wait on one line, one index or the data memories, is free.
 
 Dot-product array
@@ -305,8 +306,9 @@ addresses read 0 and ignore writes, and so do writes to read-only registers.
      - 0
      - Bit 0 a query is active. Bit 1 cache tags are being cleared. Bit 2
        BIST running. Bit 3 BIST done since reset. Bit 4 a base write was
-       refused. Bit 5 a BIST start was refused. Bits 4 and 5 clear on the
-       next accepted write to ``CTRL``
+       refused. Bit 5 a BIST start was refused. Every write to ``CTRL``
+       clears bits 4 and 5, and a BIST start that it refuses sets bit 5
+       again
    * - 0x06
      - ``BASE_LO``
      - RW

@@ -1,0 +1,252 @@
+Mazurka-GSS design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the statement of work and the plan. Each finding was
+shown with a failing case and checked against the plan and the kit. The plan
+now carries each fix, and the interface specification states what is seen at
+the ports. The last column names the bench run (by its ``+test`` name) or the
+check that is to cover the finding. None of them has been seen to pass yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The first expansion of a query has 32 unseen neighbors. Each new ID
+       needs a read and a full-row write of its set, and a filter bank is a
+       single-port macro with no write mask, so 64 accesses on two banks take
+       at least 32 cycles, and about 40 when IDs fall on one bank. The cache
+       streamed the line in 16 cycles with no back-pressure. IDs were lost,
+       and results differed from the model.
+     - High
+     - A 32-ID line buffer in each slice, filled at four IDs a cycle and freed
+       by a credit. The filter runs at about one ID a cycle, with a bypass for
+       a set written in the last two cycles (the plan, section Units).
+     - Bench run ``filter``, with 32 new IDs in one filter set and lists with
+       duplicate IDs
+   * - R2
+     - With merges of 40 cycles and the merger always busy, the result drain
+       (up to 32 reads) and a separate marking of the next pick find no free
+       bank cycle, and the rate falls to about 0.78. A marking write that
+       waits can land after the next merge and expand a node twice.
+     - High
+     - The merge is budgeted at 36 cycles and checked by an assertion. The
+       next pick is marked by the merge of the last batch of an expansion or
+       by a marking pass, never by a separate write. The 4 spare cycles of
+       each 40 serve the drain and the marking passes (the plan, section Cycle
+       budgets).
+     - The merge assertion in every run, and bench run ``workload`` with K =
+       64 results drained while other queries merge and its throughput
+   * - R3
+     - All neighbors of the pick are already in the filter, or the list holds
+       only 0xFFFF_FFFF. No batch is issued and no merge runs. The query hangs
+       or picks the same node again.
+     - High
+     - Such an expansion runs a marking pass, a merge with an empty batch,
+       which is counted in the throughput budget.
+     - Bench run ``filter``, with a node whose neighbors are all visited
+       already
+   * - R4
+     - Slice 0 has both return buffers full when the next return is for it.
+       ``dret_ready`` stays low for about 40 cycles, and the merger of slice 1
+       idles for about 40, which loses a batch. A ready that depends on the
+       presented tag leaves 0.21 ns for the path from ``dret_tag`` to
+       ``dret_ready``.
+     - High
+     - ``dret_ready`` comes from a register, and a skid register holds one
+       return. The merge of 36 cycles gives a peak of 0.89 distances a cycle,
+       10% over the target.
+     - Bench runs ``workload`` with random out-of-order returns, and
+       ``backpressure`` with returns crowded onto one slice
+   * - R5
+     - With one expansion of each query in flight, a merger stays busy only if
+       each query returns a batch within about 280 cycles. A memory latency of
+       250 cycles with one batch an expansion gives 0.67 distances a cycle.
+     - Medium
+     - The throughput target states its workload: a graph larger than the
+       cache, memory answers within 100 cycles and distances within 64 (the
+       plan, section Cycle budgets).
+     - Bench run ``workload`` under those conditions
+   * - R6
+     - An expansion with more than 16 new IDs needs three or four batches, but
+       a query has two tags. The third batch waits up to about 75 cycles, and
+       meanwhile the filter cannot take the next line for the other seven
+       queries.
+     - Medium
+     - The batch packer holds the rest of one expansion, up to 16 IDs.
+     - The entry-node expansions of bench run ``workload``, and bench run
+       ``filter`` with 32 new neighbors
+   * - R7
+     - The core is reset between the two beats of a fill. Depending on the
+       order of tag writes, the line is left valid with half of the list of
+       another node, and the first hit after the reset returns 16 wrong IDs. A
+       BIST run during traffic leaves march data in the tags, the ID table and
+       the queues, and the tags are unknown at power-up.
+     - High
+     - The tag is written invalid when the miss is issued and valid after the
+       last OKAY beat. All tags are cleared after each core reset and each
+       BIST run with ``qcmd_ready`` low. BIST starts only with run enable off
+       and no query active, and all query state is cleared after it.
+     - Bench runs ``core_reset`` with a reset between fill beats and then a
+       hit on that line, and ``bist`` with queries after the run, and the
+       four-state reset simulation
+   * - R8
+     - The core acknowledges a read and is reset 1 ns later. Its reset clears
+       the acknowledge and the read data about half a ``csr_clk`` period
+       later, so ``csr_ack`` can return cleared data. After a short core reset
+       the request is still up, and an acknowledged write is done twice.
+     - Medium
+     - The core-side acknowledge and read-data registers of the crossing are
+       reset only by the register-port reset, synchronized into ``clk``. A
+       request is served only while the core is out of reset and the
+       acknowledge is low (the plan, section Clocks and resets).
+     - Bench run ``register_phases``, with a core reset at each phase of a
+       register read and write, checking the data read and the number of
+       writes
+   * - R9
+     - The SRAM Liberty of the kit gives about 2.3 mW a macro at 800 MHz,
+       against estimates of 5, 4 and 2 mW. Without the estimates, each drop
+       reads about 30% low.
+     - Medium
+     - The specification's limits add the estimates to the Liberty power of
+       each SRAM at both levels, which counts SRAM power on the high side.
+     - The power report of each level, with the macro power compared with the
+       estimates in the record of the IR run
+   * - R10
+     - With one 512-bit batch transfer and 64-bit line beats, each corridor
+       west of the top region needed about 830 tracks against about 550 in 15
+       um of M4 and M6.
+     - Medium
+     - The buses are sized to their rates. Each corridor is sized from the
+       counted wires at no more than 60% of its M4 and M6 tracks, which needs
+       17.4 um and is rounded up to 20 um. The outline was derived again,
+       about 770 by 154 um (the plan, sections Buses between the top and the
+       slices and Floorplan).
+     - The global-route congestion report of the top, and the floorplan script
+       that measures corridor track use
+   * - R11
+     - A slice tree of four to five buffer levels adds about 150 ps at FF and
+       300 ps at SS. If the top clocks each slice pin like one of its own
+       registers, each bit from a corridor register into a slice misses hold
+       by about 110 ps at FF, which takes thousands of delay cells.
+     - Medium
+     - The slice tree is built to a target insertion delay, stated in the
+       timing views of the slice, and the top tree reaches each slice clock
+       pin earlier by that delay.
+     - The flat timing script at SS and FF, on the paths between corridor and
+       slice registers
+   * - R12
+     - ``RETURN_BATCHES`` set to come nearest 26,000 cells a slice could add a
+       return buffer that the throughput does not need.
+     - Medium
+     - Not adopted as proposed. The statement of work allows one to four
+       return buffers at the same merge rate and gives the planned slice size,
+       so the depth is chosen within that range for that size, and only among
+       values that measure at least 0.8 distances a cycle. The value, the cell
+       count and the measured rate are reported with the results of the
+       project.
+     - The cell count of the first synthesis, and bench run ``workload`` at
+       the chosen depth
+   * - R13
+     - Four slices of 145 um and a top region of 150 um in a die of 740 um
+       leave 5 um for each channel.
+     - Low
+     - The outline was derived again with the corridors, which gives channels
+       of 10.5 um. The floorplan script measures the channel width against the
+       limit of 12 um.
+     - The floorplan script
+
+Second review
+-------------
+
+A second review of the specification found six cases. Each is decided in the
+interface specification, and the fix column gives the rule that it now
+states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The host writes a new AXI base to search another graph. The lines of
+       the old graph stay cached, so a lookup of node n hits and returns the
+       neighbor list of node n of the old graph. An update of the graph in
+       place leaves stale lines in the same way.
+     - High
+     - A write to ``BASE_LO`` or ``BASE_HI`` is taken only while no query is
+       active, and is otherwise refused with ``STATUS`` bit 4. A taken base
+       write clears every cache tag with ``qcmd_ready`` low, and writing the
+       same base again drops the cached lists after an update in place (the
+       interface specification, section Register port).
+     - Bench run ``cache``, with base writes refused and taken and a rewrite
+       of the same base after the graph changes in memory
+   * - S2
+     - A new query on a slot finds the filter rows of the previous query still
+       full and drops neighbors that it never visited. The filter also had no
+       code for an empty way, and a cleared way of 0 matched any ID whose
+       hashed tag is 0 (for example node 0), which was then dropped as seen.
+     - High
+     - The 32 rows of the query in both filter banks are cleared at query
+       start, and a hashed tag of 0 becomes 1, since 0 marks an empty way (the
+       interface specification, sections Search and Visited filter).
+     - Bench run ``filter``, with reused slots and IDs whose hashed tag is 0
+   * - S3
+     - The host resets the register port while queries run. The reset cleared
+       run enable and the AXI base under the running queries, so their next
+       misses read from base 0.
+     - High
+     - Run enable and the base are ``clk``-domain registers, written through
+       the handshake and reset only by the core reset. The register map lists
+       the domain and the reset value of each register (the interface
+       specification, sections Register port and Resets).
+     - Bench run ``register_reset``, with the reset alone in mid-traffic and
+       an access in the first cycle after it, and the results checked against
+       the model
+   * - S4
+     - A query with K = 10 ends with six entries in its queue, or a query
+       fails. The length of the result was undefined, and the host could not
+       tell where the result ends.
+     - Medium
+     - The header gives ``n``, the number of entry beats, which is min(K,
+       queue length) for status ``OK`` and 0 for every error result (the
+       interface specification, section Results).
+     - Bench run ``errors`` (results shorter than K, rejected commands and AXI
+       errors), and the check of ``n`` in each header against the model in
+       every run
+   * - S5
+     - Queries on two slices wait on the same node. The coalescer sent the
+       line once with one query number for both slices, so one of them filed
+       the list under the wrong query.
+     - High
+     - The line is sent once for each waiting query, with its own query
+       number, and the order in which waiting queries are served is free (the
+       interface specification, sections Memory network (AXI4 read manager)
+       and Slice boundary).
+     - Bench run ``cache``, with one node coalesced for queries on several
+       slices, and the message model of the cache protocol
+   * - S6
+     - The effect of run enable was undefined. If it did not stop new
+       commands, a busy host could keep a query active at all times, and BIST
+       could never start. A command accepted next to a BIST start was erased
+       by the clearing after the run and never answered.
+     - Medium
+     - Run enable off holds ``qcmd_ready`` low while the accepted queries run
+       to completion and send their results. ``qcmd_ready`` is low from a BIST
+       start until the clearing after the run ends (the interface
+       specification, section Register port).
+     - Bench runs ``errors`` (run enable off in traffic) and ``bist`` (a start
+       refused with run enable on, and a command held during the run)
