@@ -146,8 +146,9 @@ The result does not depend on the order or latency of distance returns or AXI
 responses, so the model predicts it exactly.
 
 The distance of an ID is bits 30:0 of its 32-bit lane of ``dret_dists``.
-Bit 31 is ignored. Distances of padding IDs are dropped. If one query is given
-two different distances for one ID, which of them stays in the queue is free.
+Bit 31 is ignored. Distances of padding IDs are dropped. The dot-product
+array must give one query the same distance for an ID every time. If it does
+not, the queue can hold that ID twice.
 
 Visited filter
 --------------
