@@ -245,7 +245,10 @@ Memory network (AXI4 read manager)
 At most one read is outstanding for any node. A lookup for a node whose read
 is outstanding waits for that read. Reads for two nodes of one cache index
 (node ID bits 6:0) are never outstanding together: the later lookup waits
-until the first fill ends, and then misses. The cache holds 128 lines,
+until the first fill ends and every lookup merged into that read has started
+its line, and then misses. A read is not issued while a line of its index is
+still being sent to a slice. Only the lookups of the failed node are answered
+with an error. The cache holds 128 lines,
 direct mapped on node ID bits 6:0. A line is sent to the slices once for
 each query that waits on it, with that query's number, so queries that were
 coalesced onto one read each get their own copy. Which requester is served first when
@@ -489,7 +492,8 @@ the boundary uses credits, so no ready crosses it.
      - 1, 3, 1, 128
      - Neighbor list: eight beats of four IDs (beat b holds neighbors
        4b to 4b+3, neighbor 4b+j in bits 32j+31:32j), in order, possibly
-       with gaps. A failed read is one beat with ``line_error`` high.
+       with gaps. A failed read is one beat with ``line_error`` high, which
+       takes the line buffer like a whole line.
    * - ``line_free``
      - out
      - 1
