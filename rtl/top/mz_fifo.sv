@@ -1,0 +1,64 @@
+// Small register FIFO
+
+module mz_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             empty,
+  output logic             full,
+  output logic [WIDTH-1:0] head
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]      entries [DEPTH];
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS:0]   count;
+
+  assign empty = (count == '0);
+  assign full  = (count == (INDEX_BITS + 1)'(DEPTH));
+  assign head  = entries[read_index];
+
+  // Store pushed words
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_index] <= push_data;
+    end
+  end
+
+  // Advance the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= read_index + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // Check the fill level
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full && !pop)) else $error("mz_fifo: push while full");
+      assert (!(pop && empty)) else $error("mz_fifo: pop while empty");
+    end
+  end
+
+endmodule
