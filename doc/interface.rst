@@ -420,7 +420,7 @@ least four cycles of its clock.
 Core reset (``rst_n`` low):
 
 * ``qcmd_ready``, ``qres_valid``, ``dreq_valid``, ``dret_ready``,
-  ``m_axi_arvalid`` and ``m_axi_rready`` are low from the second ``clk``
+  ``m_axi_arvalid`` and ``m_axi_rready`` are low from the third ``clk``
   edge after ``rst_n`` falls until the reset ends.
 * Every query, outstanding AXI read and outstanding batch is forgotten, and
   the registers in the ``clk`` domain take their reset values. The memory

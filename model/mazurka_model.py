@@ -1,0 +1,209 @@
+"""Mazurka-GSS reference model"""
+
+from dataclasses import dataclass, field
+
+MASK32 = 0xFFFF_FFFF
+NO_NODE = 0xFFFF_FFFF
+
+STATUS_OK = 0
+STATUS_BUSY = 1
+STATUS_BAD = 2
+STATUS_AXI_ERROR = 3
+
+QUEUE_SIZE = 64
+NEIGHBORS = 32
+BATCH_SIZE = 8
+
+
+# Hashes shared with the testbench
+
+def mix(value):
+    value &= MASK32
+    value ^= value >> 16
+    value = (value * 0x7FEB352D) & MASK32
+    value ^= value >> 15
+    value = (value * 0x846CA68B) & MASK32
+    value ^= value >> 16
+    return value
+
+
+def distance(key, node):
+    return mix(mix(node) ^ key) & 0x7FFF_FFFF
+
+
+# Synthetic graph
+
+@dataclass
+class Graph:
+    """Neighbor lists of every 32-bit ID, hashed, with a table of fixed nodes."""
+
+    seed: int
+    nodes: int
+    special: dict = field(default_factory=dict)
+    errors: set = field(default_factory=set)
+
+    def random_node(self, index):
+        return (index * 0x9E3779B1 + 0x7F4A7C15) & MASK32
+
+    def raw(self, node, place):
+        return mix((mix(node ^ self.seed) + place * 0x9E3779B9) & MASK32)
+
+    def neighbor(self, node, place):
+        value = self.raw(node, place)
+        kind = value >> 27
+
+        # Leave one place in 32 empty
+        if kind == 0:
+            return NO_NODE
+
+        # Repeat the previous place's node in one place in 32
+        if kind == 1 and place > 0:
+            value = self.raw(node, place - 1)
+        return self.random_node(value % self.nodes)
+
+    def neighbors(self, node):
+        if node in self.special:
+            return list(self.special[node])
+        return [self.neighbor(node, place) for place in range(NEIGHBORS)]
+
+    def is_error(self, node):
+        return node in self.errors
+
+
+# Visited filter
+
+def filter_hash(node):
+    folded = (node & 0x3F_FFFF) ^ (node >> 22)
+    tag = (folded >> 6) & 0xFFFF
+    if tag == 0:
+        tag = 1
+    index = (folded & 0x3F) ^ ((folded >> 16) & 0x3F)
+    return index, tag
+
+
+class VisitedFilter:
+    def __init__(self):
+        self.sets = [[0] * 8 for _ in range(64)]
+
+    def seen(self, node):
+        index, tag = filter_hash(node)
+        return tag in self.sets[index]
+
+    def visit(self, node):
+        """Return True for a new ID, which is then inserted at way 0."""
+        index, tag = filter_hash(node)
+        ways = self.sets[index]
+        if tag in ways:
+            return False
+        self.sets[index] = [tag] + ways[:7]
+        return True
+
+
+# Candidate queue
+
+class Queue:
+    def __init__(self):
+        self.entries = []
+
+    def merge(self, batch):
+        present = {entry[1] for entry in self.entries}
+        for dist, node in batch:
+            if node == NO_NODE or node in present:
+                continue
+            present.add(node)
+            self.entries.append([dist, node, False])
+        self.entries.sort(key=lambda entry: (entry[0], entry[1]))
+        del self.entries[QUEUE_SIZE:]
+
+    def pick(self, length):
+        for position in range(min(length, len(self.entries))):
+            if not self.entries[position][2]:
+                return position
+        return None
+
+
+# Commands and results
+
+@dataclass
+class Command:
+    entry: int
+    slot: int
+    length: int
+    count: int
+    hop_limit: int
+    reserved: int = 0
+
+    def word(self):
+        return ((self.entry & MASK32)
+                | (self.slot & 0x1F) << 32
+                | (self.length & 0x7F) << 37
+                | (self.count & 0x7F) << 44
+                | (self.hop_limit & 0xFF) << 51
+                | (self.reserved & 0x1F) << 59)
+
+    def is_bad(self):
+        return (self.length == 0 or self.length > QUEUE_SIZE
+                or self.count == 0 or self.count > self.length
+                or self.entry == NO_NODE)
+
+
+@dataclass
+class Result:
+    status: int
+    slot: int
+    hops: int = 0
+    entries: list = field(default_factory=list)
+    batches: int = 0
+    marking_passes: int = 0
+
+    def header(self):
+        return (len(self.entries) | (self.hops & 0xFF) << 8
+                | (self.slot & 0x1F) << 16 | (self.status & 0xF) << 60)
+
+    def beats(self):
+        return [node | dist << 32 for dist, node in self.entries]
+
+
+def busy_result(slot):
+    return Result(STATUS_BUSY, slot)
+
+
+def search(command, key, graph):
+    """Run one query as the specification describes and return its result."""
+    if command.is_bad():
+        return Result(STATUS_BAD, command.slot)
+
+    visited = VisitedFilter()
+    queue = Queue()
+
+    # Start from the entry node
+    visited.visit(command.entry)
+    queue.merge([(distance(key, command.entry), command.entry)])
+    batches = 1
+    marking_passes = 0
+    hops = 0
+
+    # Expand until no pick is left or the hop limit is reached
+    while True:
+        position = queue.pick(command.length)
+        if position is None or hops == command.hop_limit:
+            break
+        queue.entries[position][2] = True
+        hops += 1
+        node = queue.entries[position][1]
+
+        if graph.is_error(node):
+            return Result(STATUS_AXI_ERROR, command.slot, hops, [],
+                          batches, marking_passes)
+
+        unvisited = [neighbor for neighbor in graph.neighbors(node)
+                     if neighbor != NO_NODE and visited.visit(neighbor)]
+        if not unvisited:
+            marking_passes += 1
+            continue
+        batches += (len(unvisited) + BATCH_SIZE - 1) // BATCH_SIZE
+        queue.merge([(distance(key, neighbor), neighbor) for neighbor in unvisited])
+
+    count = min(command.count, len(queue.entries))
+    entries = [(dist, node) for dist, node, _ in queue.entries[:count]]
+    return Result(STATUS_OK, command.slot, hops, entries, batches, marking_passes)

@@ -1,0 +1,153 @@
+"""Reference model unit tests"""
+
+import pathlib
+import sys
+import unittest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import gen_cases  # noqa: E402
+from mazurka_model import (NO_NODE, STATUS_AXI_ERROR, STATUS_BAD, STATUS_OK,  # noqa: E402
+                           Command, Graph, Queue, VisitedFilter, distance,
+                           filter_hash, mix, search)
+
+
+class HashTest(unittest.TestCase):
+    def test_mix_is_32_bits(self):
+        for value in (0, 1, 0x1234_5678, NO_NODE, 1 << 40):
+            self.assertLess(mix(value), 1 << 32)
+
+    def test_distance_has_bit_31_clear(self):
+        for node in range(200):
+            self.assertEqual(distance(0xDEAD_BEEF, node) >> 31, 0)
+
+    def test_filter_hash_fields(self):
+        # Fold bits 31:22 into the low bits before taking tag and index
+        index, tag = filter_hash(0x0040_0000 | 0x1C3)
+        self.assertEqual((index, tag), ((0x1C3 ^ 1) & 0x3F, (0x1C3 ^ 1) >> 6))
+
+    def test_zero_tag_becomes_one(self):
+        self.assertEqual(filter_hash(5), (5, 1))
+        self.assertEqual(filter_hash(69), (5, 1))
+
+
+class FilterTest(unittest.TestCase):
+    def test_alias_pair_is_taken_for_one(self):
+        visited = VisitedFilter()
+        self.assertTrue(visited.visit(5))
+        self.assertFalse(visited.visit(69))
+
+    def test_ninth_tag_evicts_the_oldest(self):
+        visited = VisitedFilter()
+        nodes = gen_cases.fan_neighbors()[:9]
+        for node in nodes:
+            self.assertTrue(visited.visit(node))
+        self.assertFalse(visited.seen(nodes[0]))
+        self.assertTrue(all(visited.seen(node) for node in nodes[1:]))
+        self.assertTrue(visited.visit(nodes[0]))
+        self.assertFalse(visited.seen(nodes[1]))
+
+    def test_fan_shares_one_set(self):
+        sets = {filter_hash(node)[0] for node in gen_cases.fan_neighbors()}
+        tags = {filter_hash(node)[1] for node in gen_cases.fan_neighbors()}
+        self.assertEqual(sets, {gen_cases.FAN_INDEX})
+        self.assertEqual(len(tags), 32)
+
+
+class QueueTest(unittest.TestCase):
+    def test_merge_drops_duplicates_and_padding(self):
+        queue = Queue()
+        queue.merge([(5, 1), (3, 2), (5, 1), (0, NO_NODE)])
+        queue.merge([(3, 2), (4, 9)])
+        self.assertEqual([entry[:2] for entry in queue.entries], [[3, 2], [4, 9], [5, 1]])
+
+    def test_merge_keeps_64_by_distance_then_id(self):
+        queue = Queue()
+        queue.merge([(100 - node, node) for node in range(70)])
+        queue.merge([(40, 7), (40, 500)])
+        self.assertEqual(len(queue.entries), 64)
+        self.assertEqual(queue.entries[0][:2], [31, 69])
+        keys = [(entry[0], entry[1]) for entry in queue.entries]
+        self.assertEqual(keys, sorted(keys))
+        nodes = [entry[1] for entry in queue.entries]
+        self.assertEqual(nodes.index(500), nodes.index(60) + 1)
+        self.assertEqual([entry[0] for entry in queue.entries if entry[1] == 7], [93])
+
+    def test_pick_looks_at_first_length_entries(self):
+        queue = Queue()
+        queue.merge([(1, 1), (2, 2), (3, 3)])
+        queue.entries[0][2] = True
+        queue.entries[1][2] = True
+        self.assertIsNone(queue.pick(2))
+        self.assertEqual(queue.pick(3), 2)
+
+
+class SearchTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.graphs = gen_cases.build_graphs()
+
+    def run_query(self, entry, length=16, count=8, hop_limit=10, key=7):
+        return search(Command(entry, 3, length, count, hop_limit), key, self.graphs[0])
+
+    def test_bad_commands(self):
+        for fields in ((5, 0, 1), (5, 65, 1), (5, 16, 0), (5, 16, 17), (NO_NODE, 16, 8)):
+            result = search(Command(fields[0], 9, fields[1], fields[2], 3), 1, self.graphs[0])
+            self.assertEqual(result.status, STATUS_BAD)
+            self.assertEqual(result.header(), 2 << 60 | 9 << 16)
+
+    def test_hop_limit_zero_returns_entry(self):
+        result = self.run_query(1234, hop_limit=0)
+        self.assertEqual((result.status, result.hops), (STATUS_OK, 0))
+        self.assertEqual(result.entries, [(distance(7, 1234), 1234)])
+
+    def test_dead_end(self):
+        result = self.run_query(gen_cases.EMPTY)
+        self.assertEqual((result.hops, len(result.entries), result.marking_passes), (1, 1, 1))
+
+    def test_clique_ends_with_marking_passes(self):
+        result = self.run_query(gen_cases.CLIQUE[0], count=8)
+        self.assertEqual((result.hops, len(result.entries)), (4, 4))
+        self.assertEqual((result.batches, result.marking_passes), (2, 3))
+
+    def test_error_node(self):
+        result = self.run_query(gen_cases.ERROR_ENTRY)
+        self.assertEqual((result.status, result.hops, result.entries), (STATUS_AXI_ERROR, 1, []))
+        result = self.run_query(gen_cases.ERROR_PARENT)
+        self.assertEqual((result.status, result.hops), (STATUS_AXI_ERROR, 2))
+        self.assertEqual(result.header() >> 60, 3)
+
+    def test_fan_sends_32_ids(self):
+        result = self.run_query(gen_cases.FAN, hop_limit=1, length=64, count=64)
+        self.assertEqual(result.batches, 5)
+        self.assertEqual(len(result.entries), 33)
+
+    def test_alias_drops_partner(self):
+        result = self.run_query(gen_cases.ALIAS, hop_limit=1, length=64, count=64)
+        nodes = [node for _, node in result.entries]
+        self.assertIn(5, nodes)
+        self.assertNotIn(69, nodes)
+
+    def test_graphs_differ(self):
+        self.assertNotEqual(self.graphs[0].neighbors(77), self.graphs[1].neighbors(77))
+
+    def test_random_graph_stays_in_node_set(self):
+        graph = Graph(0, 50)
+        members = {graph.random_node(index) for index in range(50)}
+        for node in members:
+            for neighbor in graph.neighbors(node):
+                self.assertTrue(neighbor == NO_NODE or neighbor in members)
+
+    def test_result_is_order_free(self):
+        # Merging each expansion batch by batch gives the same queue
+        graph = self.graphs[0]
+        queue = Queue()
+        whole = Queue()
+        for node in graph.neighbors(99)[:24]:
+            queue.merge([(distance(1, node), node)])
+        whole.merge([(distance(1, node), node) for node in graph.neighbors(99)[:24]])
+        self.assertEqual(queue.entries, whole.entries)
+
+
+if __name__ == "__main__":
+    unittest.main()
