@@ -1,0 +1,66 @@
+# Mazurka-GSS top level, scan shift mode
+
+# Shift clocks, both at 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name csr_clk -period 10000 [get_ports csr_clk]
+
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so their delays take a 10% derate in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# The two clocks stay asynchronous in shift, and each chain has one clock. The
+# functional crossing is bounded to one shift period.
+# Bound the paths from the register port into the core.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
+# Bound the paths from the core back to the register port.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
+# Hold has no meaning across the asynchronous crossing into the core.
+set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
+# Hold has no meaning across the asynchronous crossing into the register port.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
+
+# The register-port reset also reaches the core's synchronizer of it, which samples
+# it asynchronously. Bound that path to its input budget and one core period.
+set_max_delay 12000 -ignore_clock_latency -from [get_ports csr_rst_n] -to [get_clocks clk]
+# Hold has no meaning at the asynchronous reset's synchronizer in the core.
+set_false_path -hold -from [get_ports csr_rst_n] -to [get_clocks clk]
+
+# Shift mode keeps scan_en high for the whole mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# Port budgets of the shift mode. The register port, its reset and scan chain 19,
+# which is the register port's own, count from csr_clk, every other port from clk.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival csr_clk]
+set register_inputs {csr_req csr_write csr_addr* csr_wdata* csr_rst_n scan_in[19]}
+set register_outputs {csr_ack csr_rdata* scan_out[19]}
+set register_names [lmap port [get_ports [concat $register_inputs $register_outputs]] { get_full_name $port }]
+set core_inputs [lmap port [all_inputs -no_clocks] {
+  expr {[get_full_name $port] in $register_names ? [continue] : $port}
+}]
+set core_outputs [lmap port [all_outputs] {
+  expr {[get_full_name $port] in $register_names ? [continue] : $port}
+}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$register_port -max 2000 [get_ports $register_inputs]
+set_input_delay {*}$register_port -min 0 [get_ports $register_inputs]
+set_output_delay {*}$register_port -max 2000 [get_ports $register_outputs]
+set_output_delay {*}$register_port -min 0 [get_ports $register_outputs]

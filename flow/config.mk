@@ -1,0 +1,28 @@
+# Design and kit settings of the flow
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Kit views: slow corner, LVT, RVT and SLVT
+VT_TAGS        := L R SL
+VT_NAMES       := LVT RVT SLVT
+TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS      := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_CELL_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS_search_slice := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+MACRO_LIBS_mazurka      := $(MACRO_LIBS_search_slice) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Cells kept out of synthesis: flops without a scan twin, the scan flops, which
+# replace the plain ones after the floorplan, and the smallest drive strengths
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# RTL of each level; the top takes the slice as a hardened block
+RTL_LIB            := $(wildcard rtl/lib/*.sv)
+RTL_search_slice   ?= $(RTL_LIB) $(wildcard rtl/slice/*.sv)
+RTL_mazurka        ?= $(RTL_search_slice) $(wildcard rtl/top/*.sv)
+BLACKBOXES_mazurka := search_slice

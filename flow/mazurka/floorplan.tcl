@@ -1,0 +1,173 @@
+# Top level floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Measure the slices, the top's macros and its cells
+set slices {}
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match $slice_pattern [$inst getName]]} {
+    lappend slices $inst
+  } elseif {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set slices [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $slices]
+if {[llength $slices] != 4} {
+  error "floorplan: [llength $slices] slices match $slice_pattern"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width  [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+puts [format "flow: slices %.3f x %.3f um, top cells %.1f um2, top macros %.1f um2" \
+  $slice_width $slice_height $cell_area $macro_area]
+
+# Count the wires that each corridor carries west of the top's region: the
+# nets of the two west slices' pins on that side, and the west-edge ports
+proc side_nets {side} {
+  set nets {}
+  foreach slice [lrange $::slices 0 1] {
+    foreach iterm [$slice getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set pin_y [[[$iterm getMTerm] getBBox] yMin]
+      set north [expr {$pin_y > [[$slice getMaster] getHeight] / 2}]
+      if {$north == ($side eq "north")} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set patterns [expr {$side eq "north" ? $::pins_west_north : $::pins_west_south}]
+  foreach port [get_ports $patterns] {
+    dict set nets [get_full_name $port] 1
+  }
+  return [dict size $nets]
+}
+set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
+set corridor_need 0.0
+foreach side {north south} {
+  set wires [side_nets $side]
+  set height [expr {$wires / ($track_share * $tracks_per_um)}]
+  set corridor_need [expr {max($corridor_need, $height)}]
+  puts [format "flow: %s corridor carries %d wires, %.1f um at %.0f%% of the M4 and M6 tracks" \
+    $side $wires $height [expr {100 * $track_share}]]
+}
+set corridor_least [expr {max($corridor_min, $corridor_need)}]
+
+# Size the outline. The top's region takes its cells and macros at its own
+# utilization within the slices' band, and at least the width of its macro
+# columns. The die is then a 5:1 rectangle, and the corridors take the height
+# that the length leaves.
+proc master_width {pattern} {
+  foreach inst $::macros {
+    if {[string match $pattern [$inst getName]]} {
+      return [um [[$inst getMaster] getWidth]]
+    }
+  }
+  error "floorplan: no macro matches $pattern"
+}
+set macro_columns [expr {4 * ([master_width $data_pattern] + 2 * $macro_halo) + 2 * $data_channel \
+  + max([master_width $tag_pattern], [master_width $id_table_pattern]) + $middle_logic}]
+set region_least [expr {max($macro_columns, ($cell_area + $macro_area) / $top_utilization / $slice_height)}]
+set length_least [expr {4 * $slice_width + 2 * $channel_width + $region_least}]
+set height [expr {max($slice_height + 2 * $corridor_least, $length_least / $die_aspect)}]
+set corridor [expr {ceil(($height - $slice_height) / 2 / $row_height) * $row_height}]
+set height [expr {$slice_height + 2 * $corridor}]
+set width [expr {ceil($die_aspect * $height / ($site_width * 8)) * $site_width * 8}]
+set region [expr {$width - 4 * $slice_width - 2 * $channel_width}]
+puts [format "flow: die %.3f x %.3f um, corridors %.3f um, top region %.3f um wide" $width $height $corridor $region]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Place the slices: west pair as drawn, east pair mirrored about the vertical
+# axis, so that the edge with the pins faces the top's region
+set region_left [expr {2 * $slice_width + $channel_width}]
+set slice_x [list 0.0 [expr {$slice_width + $channel_width}] \
+  [expr {$region_left + $region}] [expr {$region_left + $region + $slice_width + $channel_width}]]
+foreach inst $slices x $slice_x orient {R0 R0 MY MY} {
+  set x [expr {round($x / 0.432) * 0.432}]
+  place_macro -macro_name [$inst getName] -location [list $x $corridor] -orientation $orient
+  puts [format "flow: %s at %.3f %.3f %s" [$inst getName] $x $corridor $orient]
+}
+
+# Place the top's macros in its region: the data macros in two facing pairs,
+# the tag at the north end of the middle column, beside the coalescer, and the
+# ID table at its south end
+proc matching {pattern} {
+  return [lsort [lmap inst $::macros { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }]]
+}
+set data [matching $data_pattern]
+set tag [matching $tag_pattern]
+set id_table [matching $id_table_pattern]
+if {[llength $data] != 4 || [llength $tag] != 1 || [llength $id_table] != 1} {
+  error "floorplan: [llength $data] data macros, [llength $tag] tags, [llength $id_table] ID tables"
+}
+set data_width [um [[[lindex $data 0] getMaster] getWidth]]
+set data_height [um [[[lindex $data 0] getMaster] getHeight]]
+set region_right [expr {$region_left + $region}]
+set data_y [expr {$corridor + round(($slice_height - $data_height) / 2 / 2.16) * 2.16}]
+set data_x [list \
+  [expr {$region_left + $macro_halo}] \
+  [expr {$region_left + $macro_halo + $data_width + $data_channel}] \
+  [expr {$region_right - $macro_halo - 2 * $data_width - $data_channel}] \
+  [expr {$region_right - $macro_halo - $data_width}]]
+foreach inst $data x $data_x orient {MY R0 MY R0} {
+  set x [expr {floor($x / $site_width) * $site_width}]
+  place_macro -macro_name [$inst getName] -location [list $x $data_y] -orientation $orient
+  puts [format "flow: %s at %.3f %.3f %s" [$inst getName] $x $data_y $orient]
+}
+set middle_left [expr {[lindex $data_x 1] + $data_width + 2 * $macro_halo}]
+set middle_right [expr {[lindex $data_x 2] - 2 * $macro_halo}]
+set tag_height [um [[[lindex $tag 0] getMaster] getHeight]]
+set tag_x [expr {floor($middle_left / $site_width) * $site_width}]
+set tag_y [expr {floor(($corridor + $slice_height - $tag_height) / 2.16) * 2.16}]
+place_macro -macro_name [[lindex $tag 0] getName] -location [list $tag_x $tag_y] -orientation MY
+set table_width [um [[[lindex $id_table 0] getMaster] getWidth]]
+set table_x [expr {floor(($middle_right - $table_width) / $site_width) * $site_width}]
+set table_y [expr {ceil($corridor / 2.16) * 2.16}]
+place_macro -macro_name [[lindex $id_table 0] getName] -location [list $table_x $table_y] -orientation R0
+puts [format "flow: tag at %.3f %.3f, ID table at %.3f %.3f" $tag_x $tag_y $table_x $table_y]
+
+# Cut the rows around the slices and macros, drop the channels' short rows,
+# and add the taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# Place the pins: north and south over the top's region on M5, west in the corridors on M4
+proc group_pins {patterns region} {
+  set names {}
+  foreach pattern $patterns {
+    set group [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+    set_io_pin_constraint -group -order -pin_names $group
+    lappend names {*}$group
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+}
+set over_region [format "%.3f-%.3f" $region_left $region_right]
+group_pins $pins_north top:$over_region
+group_pins $pins_south bottom:$over_region
+group_pins $pins_west_north left:[format "%.3f-%.3f" [expr {$height - $corridor}] $height]
+group_pins $pins_west_south left:[format "0-%.3f" $corridor]
+place_pins -hor_layers M4 -ver_layers M5 -exclude right:* \
+  -exclude top:0-[format %.3f $region_left] -exclude top:[format %.3f $region_right]-[format %.3f $width] \
+  -exclude bottom:0-[format %.3f $region_left] -exclude bottom:[format %.3f $region_right]-[format %.3f $width] \
+  -exclude left:[format "%.3f-%.3f" $corridor [expr {$height - $corridor}]]

@@ -1,0 +1,48 @@
+# Top level settings
+
+set macro_masters   {fakeram_256x128 fakeram7_128x64 fakeram7_64x256}
+set hardened_blocks {search_slice}
+
+# Outline: a 5:1 rectangle of four slices, two channels, the top's region and
+# two corridors, each corridor sized to its counted wires
+set die_aspect       5.0
+set slice_pattern    u_slice*
+set channel_width    10.0
+set corridor_min     20.0
+set track_share      0.6
+set top_utilization  0.6
+set macro_halo       2.0
+set data_channel     20.0
+set middle_logic     30.0
+
+# Top region macros: the cache data in two facing pairs, the tag beside the
+# coalescer on the north side, the ID table near the south edge
+set data_pattern     *u_data*
+set tag_pattern      *u_tag*
+set id_table_pattern *u_id_table*
+set macro_pairs      [list $data_pattern]
+set single_macros    2
+
+# Pins: south and north over the top region on M5, west in the corridors on M4
+set pins_north       {m_axi_*}
+set pins_south       {dreq_* dret_* clk rst_n}
+set pins_west_north  {qcmd_* qres_*}
+set pins_west_south  {csr_* scan_*}
+
+# Routing and supply: signals to M7, M8 and M9 for supply only
+set routing_layers   M2-M7
+set clock_layers     M4-M7
+set strap_pitch      5.4
+set bump_pitch       50.0
+set bump_map         flow/mazurka/bumps.csv
+set tap_distance     25
+set tap_cell         TAPCELL_ASAP7_75t_R
+
+# Scan: the top's own chains, three on clk and the register port's on csr_clk
+set scan_chains      {16 clk 17 clk 18 clk 19 csr_clk}
+set scan_order       lanes
+set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set sync_first_stage {*sync*stage1*}
+
+# Placement
+set place_density    0.6

@@ -1,0 +1,53 @@
+# Scan swap stage
+
+source flow/setup.tcl
+open_stage floorplan
+
+# Swap every flop for the scan flop of the same drive and threshold. ASAP7's
+# scan flops have only QN, as the plain ones do, so the function is kept. The
+# scan flop has two more pins, so the instance is made again under its name.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(DFF[HL]QNx[0-9])_ASAP7_75t_(L|R|SL)$} $name -> plain vt]} continue
+  if {![dict exists $scan_flop_map $plain]} {
+    incr kept
+    continue
+  }
+  set scan_master [$db findMaster [dict get $scan_flop_map $plain]_ASAP7_75t_$vt]
+  set inst_name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $scan_master $inst_name]
+  dict for {pin net} $nets {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "flow: $swapped flops swapped for scan flops, $kept left plain"
+
+# Count what is left without a scan twin
+set plain 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
+    puts "flow: no scan twin for [$inst getName] ([$master getName])"
+    incr plain
+  }
+}
+if {$plain} {
+  error "scan swap: $plain registers have no scan twin"
+}
+
+save_stage scan_swap

@@ -1,0 +1,35 @@
+# Search slice settings
+
+set macro_masters   {fakeram_256x128}
+set hardened_blocks {}
+
+# Floorplan
+set core_utilization 0.54
+set core_height      114.0
+set macro_halo       2.0
+set macro_back_gap   2.0
+# Queue banks on the west, filter banks on the east, nearest the pins
+set macro_pairs      {{*u_queue*} {*u_filter*}}
+set single_macros    0
+
+# Pins: north and south edges on M5, in the east half, which faces the top's region
+set pin_layer        M5
+set pin_side_layer   M4
+set pins_north       {cmd_* req_* line_*}
+set pins_south       {ids_* ret_* res_* bist_* stat_* scan_* clk rst_n}
+
+# Routing and supply
+set routing_layers   M2-M6
+set clock_layers     M4-M6
+set strap_pitch      5.4
+set tap_distance     25
+set tap_cell         TAPCELL_ASAP7_75t_R
+
+# Scan
+set scan_chains      {0 clk 1 clk 2 clk 3 clk}
+set scan_order       columns
+set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set sync_first_stage {*sync*stage1*}
+
+# Placement
+set place_density    0.62
