@@ -17,21 +17,22 @@ define run_synthesis
 	@cp $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/synth.v
 endef
 
-# One layout stage: $(call run_layout,LEVEL,STAGE)
+# One layout stage, at the slow corner unless a third argument names another:
+# $(call run_layout,LEVEL,STAGE[,CORNER])
 define run_layout
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) \
-	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(2).log \
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_CORNER=$(or $(3),SS) \
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log \
 	  flow/$(2).tcl > /dev/null 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@grep -E '^(flow|check):' $(BUILD)/$(1)/logs/$(2).log || true
-	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/$(1)/logs/$(2).log; then \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
+	@grep -E '^(flow|check):' $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log || true
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log; then \
 	  echo "layout: a constraint or query matches nothing"; exit 1; fi
 endef
 
-# Equivalence of a level's placed netlist against its RTL, in functional mode:
+# Equivalence of a level's netlist against its RTL, in functional mode:
 # scan_en held low and the scan outputs left out of both designs.
-# $(call run_equiv,LEVEL,CLOCKS)
+# $(call run_equiv,LEVEL,CLOCKS,NETLIST)
 EQUIV_BUDGET_S ?= 1200
 define run_equiv
 	@rm -rf $(BUILD)/$(1)/equiv
@@ -40,7 +41,7 @@ define run_equiv
 	  --remove-port scan_out -o $(BUILD)/$(1)/equiv/in/ref.v $(RTL_$(1)) \
 	  > $(BUILD)/$(1)/logs/equiv_ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/equiv_ref.log; exit 1; }
 	@perl -0pe 's/(module\s+$(1)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/,\s*scan_out\s*\)/)/s; s/\boutput(\s*\[\d+:\d+\])?\s+scan_out;/wire$$1 scan_out;/' \
-	  $(BUILD)/$(1)/placed.v > $(BUILD)/$(1)/equiv/in/net.v
+	  $(3) > $(BUILD)/$(1)/equiv/in/net.v
 	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -61,5 +62,5 @@ define run_equiv
 	@cd $(realpath $(BUILD))/$(1)/equiv && $(EQUIV_TOOL) --config job.yaml > ../logs/equiv.log 2>&1; \
 	  status=$$?; tail -5 ../logs/equiv.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: $(1) failed (exit $$status)"; exit 1; fi
-	@echo "equivalence: $(1) placed netlist equals the RTL"
+	@echo "equivalence: $(1) netlist $(3) equals the RTL"
 endef
