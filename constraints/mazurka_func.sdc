@@ -1,11 +1,8 @@
 # Mazurka-GSS top level, functional mode
 
-# Core clock
+# Clocks
 create_clock -name clk -period 1250 [get_ports clk]
-
-# Register-port clock, asynchronous to the core clock
 create_clock -name csr_clk -period 10000 [get_ports csr_clk]
-
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -47,7 +44,7 @@ if {![info exists ::scan_free] || !$::scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Drivers and loads: the dot-product array is abutted, the other ports go further
+# Drivers and loads. The dot-product array is abutted, the other neighbors are further.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [all_outputs]
 set_load 4 [get_ports {dreq_* dret_*} -filter "direction == output"]
@@ -69,12 +66,9 @@ set_input_delay {*}$core -min 0 [get_ports m_axi_* -filter "direction == input"]
 set_output_delay {*}$core -max 560 [get_ports m_axi_* -filter "direction == output"]
 set_output_delay {*}$core -min 0 [get_ports m_axi_* -filter "direction == output"]
 
-# Host queue manager, core reset and scan. Chain 19 is the register port's own,
-# on csr_clk, and counts from that clock.
-set host_inputs [get_ports {qcmd_* qres_* rst_n scan_en scan_in*} -filter "direction == input"]
-set host_inputs [lmap port $host_inputs { expr {[get_full_name $port] eq "scan_in\[19\]" ? [continue] : $port} }]
-set host_outputs [get_ports {qcmd_* qres_* scan_out*} -filter "direction == output"]
-set host_outputs [lmap port $host_outputs { expr {[get_full_name $port] eq "scan_out\[19\]" ? [continue] : $port} }]
+# Host queue manager and core reset
+set host_inputs [get_ports {qcmd_valid qcmd_data* qres_ready rst_n}]
+set host_outputs [get_ports {qcmd_ready qres_valid qres_data*}]
 set_input_delay {*}$core -max 680 $host_inputs
 set_input_delay {*}$core -min 0 $host_inputs
 set_output_delay {*}$core -max 680 $host_outputs
@@ -87,6 +81,19 @@ set_input_delay {*}$register_port -max 5000 $csr_inputs
 set_input_delay {*}$register_port -min 0 $csr_inputs
 set_output_delay {*}$register_port -max 5000 $csr_outputs
 set_output_delay {*}$register_port -min 0 $csr_outputs
+
+# Scan ports. Chain 19 is the register port's own and counts from its clock,
+# every other chain and scan_en from the core clock.
+set core_scan_inputs [get_ports scan_en]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 680 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 680 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$register_port -max 680 [get_ports {scan_in[19]}]
 set_input_delay {*}$register_port -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$register_port -max 680 [get_ports {scan_out[19]}]

@@ -47,20 +47,19 @@ set_load 8 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival csr_clk]
-set register_inputs {csr_req csr_write csr_addr* csr_wdata* csr_rst_n scan_in[19]}
-set register_outputs {csr_ack csr_rdata* scan_out[19]}
-set register_names [lmap port [get_ports [concat $register_inputs $register_outputs]] { get_full_name $port }]
-set core_inputs [lmap port [all_inputs -no_clocks] {
-  expr {[get_full_name $port] in $register_names ? [continue] : $port}
-}]
-set core_outputs [lmap port [all_outputs] {
-  expr {[get_full_name $port] in $register_names ? [continue] : $port}
-}]
+set core_inputs [get_ports {rst_n scan_en qcmd_valid qcmd_data* qres_ready m_axi_arready m_axi_r* dreq_ready dret_valid dret_tag* dret_dists*} -filter "direction == input"]
+set core_outputs [get_ports {qcmd_ready qres_valid qres_data* m_axi_* dreq_* dret_ready} -filter "direction == output"]
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set register_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata* csr_rst_n scan_in[19]}]
+set register_outputs [get_ports {csr_ack csr_rdata* scan_out[19]}]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
-set_input_delay {*}$register_port -max 2000 [get_ports $register_inputs]
-set_input_delay {*}$register_port -min 0 [get_ports $register_inputs]
-set_output_delay {*}$register_port -max 2000 [get_ports $register_outputs]
-set_output_delay {*}$register_port -min 0 [get_ports $register_outputs]
+set_input_delay {*}$register_port -max 2000 $register_inputs
+set_input_delay {*}$register_port -min 0 $register_inputs
+set_output_delay {*}$register_port -max 2000 $register_outputs
+set_output_delay {*}$register_port -min 0 $register_outputs

@@ -125,7 +125,7 @@ proc lane_order {slab} {
       incr step
     }
   }
-  return [keep_sync_off_end $order]
+  return $order
 }
 
 # Stitch scan_in to the first SI, each QN to the next SI, and the last QN to
@@ -164,6 +164,17 @@ proc stitch {chain order} {
 # slabs from south to north walked in lanes where they are on the west edge
 dict for {clock clock_flops} $flops {
   set chains [dict get $chains_of $clock]
+
+  # Set aside the westmost flops as the ends of the lane chains, since a slab
+  # in the middle of the die has no flop near the west edge
+  set ends {}
+  if {$scan_order eq "lanes"} {
+    set by_x [lsort -integer -index 1 $clock_flops]
+    set end_count [expr {min(2 * [llength $chains], [llength $by_x] / 2)}]
+    set ends [lsort -integer -index 2 [lrange $by_x 0 $end_count-1]]
+    set clock_flops [lrange $by_x $end_count end]
+  }
+
   set sorted [lsort -integer -index [expr {$scan_order eq "columns" ? 1 : 2}] $clock_flops]
   set per_chain [expr {int(ceil([llength $sorted] / double([llength $chains])))}]
   set first 0
@@ -172,7 +183,8 @@ dict for {clock clock_flops} $flops {
     if {$scan_order eq "columns"} {
       set order [column_order $part]
     } else {
-      set order [lane_order $part]
+      set ends [lassign $ends start end]
+      set order [keep_sync_off_end [concat [list $start] [lane_order $part] [list $end]]]
     }
     incr first $per_chain
     stitch $chain $order
@@ -198,3 +210,6 @@ foreach inst [$block getInsts] {
 }
 
 save_stage scan_stitch
+
+# Write the stitched netlist, which CI proves against the RTL
+write_verilog -remove_cells {TAPCELL*} $build/global.v

@@ -3,6 +3,16 @@
 source flow/setup.tcl
 open_stage floorplan
 
+# Match an instance name against the patterns of scan_exempt
+proc is_exempt {name} {
+  foreach pattern $::scan_exempt {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Swap every flop for the scan flop of the same drive and threshold. ASAP7's
 # scan flops have only QN, as the plain ones do, so the function is kept. The
 # scan flop has two more pins, so the instance is made again under its name.
@@ -11,9 +21,15 @@ set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
 set swapped 0
 set kept 0
+set exempt 0
+
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(DFF[HL]QNx[0-9])_ASAP7_75t_(L|R|SL)$} $name -> plain vt]} continue
+  if {[is_exempt [$inst getName]]} {
+    incr exempt
+    continue
+  }
   if {![dict exists $scan_flop_map $plain]} {
     incr kept
     continue
@@ -35,13 +51,14 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "flow: $swapped flops swapped for scan flops, $kept left plain"
+puts "flow: $swapped flops swapped for scan flops, $kept left plain, $exempt kept off the chains"
 
 # Count what is left without a scan twin
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
+  if {![$master isBlock] && [$master isSequential] && ![string match SDF* [$master getName]] &&
+      ![string match ICG* [$master getName]] && ![is_exempt [$inst getName]]} {
     puts "flow: no scan twin for [$inst getName] ([$master getName])"
     incr plain
   }

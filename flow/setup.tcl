@@ -6,15 +6,17 @@ set platform $::env(PLATFORM_DIR)
 
 set_thread_count $::env(FLOW_THREADS)
 
-# Read the kit at the slow corner
+# Read the kit at one corner, the slow one unless a timing view asks for another
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set view [dict get {SS slow TT typical FF fast} $corner]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach vt {LVT RVT SLVT} {
-  foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                 SEQ_${vt}_SS_nldm_220123.lib] {
+  foreach lib [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                 OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                 SEQ_${vt}_${corner}_nldm_220123.lib] {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
   }
 }
@@ -30,8 +32,8 @@ foreach macro $macro_masters {
 }
 foreach block $hardened_blocks {
   read_lef $::env(FLOW_BUILD)/$block/$block.lef
-  if {[file exists $::env(FLOW_BUILD)/$block/${block}_slow.lib]} {
-    read_liberty $::env(FLOW_BUILD)/$block/${block}_slow.lib
+  if {[file exists $::env(FLOW_BUILD)/$block/${block}_$view.lib]} {
+    read_liberty $::env(FLOW_BUILD)/$block/${block}_$view.lib
   }
 }
 

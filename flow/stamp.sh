@@ -2,7 +2,8 @@
 # Input stamp
 
 # Hash the contents of every input and the settings in STAMP_SETTINGS, and
-# rewrite the stamp only when a hash changes
+# rewrite the stamp only when a hash changes. The new stamp takes a name of its
+# own, so that two make runs on one build folder do not collide.
 stamp=$1
 shift
 for input in "$@"; do
@@ -11,9 +12,10 @@ for input in "$@"; do
     exit 1
   fi
 done
-{ sha256sum "$@"; printf '%s\n' "${STAMP_SETTINGS:-}" | sha256sum; } > "$stamp.new"
-if cmp -s "$stamp.new" "$stamp"; then
-  rm -f "$stamp.new"
+new=$(mktemp "$stamp.XXXXXX") || exit 1
+{ sha256sum "$@"; printf '%s\n' "${STAMP_SETTINGS:-}" | sha256sum; } > "$new"
+if cmp -s "$new" "$stamp"; then
+  rm -f "$new"
 else
-  mv "$stamp.new" "$stamp"
+  mv "$new" "$stamp"
 fi

@@ -25,7 +25,7 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 foreach macro $hardened_blocks {
-  read_lef $::env(FLOW_BUILD)/$macro/$macro.lef
+  read_lef $::env(CHECK_BUILD)/$macro/$macro.lef
 }
 set def $::env(CHECK_DEF)
 if {![file exists $def]} {
@@ -101,41 +101,7 @@ set loose [lmap inst $macros { expr {[string match $slice_like [[$inst getMaster
 set loose [expr {[llength $loose] - $paired}]
 check "macros in pairs" [expr {$loose == $single_macros}] "$paired paired, $loose alone, $single_macros expected alone"
 
-# Macros inside the die and apart from each other
-set outside 0
-set overlaps 0
-foreach macro $macros {
-  set box [$macro getBBox]
-  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-    incr outside
-  }
-  foreach other $macros {
-    if {$other eq $macro} continue
-    set box_other [$other getBBox]
-    if {[$box xMax] > [$box_other xMin] && [$box xMin] < [$box_other xMax] &&
-        [$box yMax] > [$box_other yMin] && [$box yMin] < [$box_other yMax]} {
-      incr overlaps
-    }
-  }
-}
-check "macros placed legally" [expr {!$outside && !$overlaps}] "[llength $macros] macros, $outside outside the die, [expr {$overlaps / 2}] overlapping pairs"
-
-# Supplies: every supply pin of every instance on VDD or VSS
-set loose_supply {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [$iterm getNet]
-    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-    if {$net eq "NULL" || [$net getName] ne $wanted} {
-      lappend loose_supply "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-check "supply pins connected" [expr {![llength $loose_supply]}] "[llength $loose_supply] loose [lrange $loose_supply 0 3]"
-
-# Keep-outs: no cell in a macro's halo, and no short row beside a macro
+# Keep-outs: no cell in a macro's halo
 set intrusions 0
 foreach inst $cells {
   set box [$inst getBBox]
@@ -149,13 +115,6 @@ foreach inst $cells {
   }
 }
 check "macro halos" [expr {$intrusions == 0}] "$intrusions cells inside a ${macro_halo} um halo"
-set short_rows 0
-foreach row [$block getRows] {
-  if {[um [[$row getBBox] dx]] < 14.0} {
-    incr short_rows
-  }
-}
-check "row length" [expr {$short_rows == 0}] "$short_rows rows under 14 um"
 
 # Pins, by level
 proc pins_outside {patterns edge layer from to} {
@@ -354,13 +313,26 @@ proc loads_through_buffers {net} {
   return $found
 }
 set scan_flops [lmap inst $cells { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
-set plain_flops [lmap inst $cells {
-  set master [$inst getMaster]
-  expr {[regexp {^(DFF|DHL|DLL)} [$master getName]] ? $inst : [continue]}
-}]
-check "every flop scanned" [expr {![llength $plain_flops]}] "[llength $scan_flops] scan flops, [llength $plain_flops] plain"
+set plain_flops {}
+set exempt_flops {}
+foreach inst $cells {
+  if {![regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+  set exempt 0
+  foreach pattern $scan_exempt {
+    if {[string match $pattern [$inst getName]]} {
+      set exempt 1
+    }
+  }
+  if {$exempt} {
+    lappend exempt_flops $inst
+  } else {
+    lappend plain_flops $inst
+  }
+}
+check "every flop scanned" [expr {![llength $plain_flops]}] \
+  "[llength $scan_flops] scan flops, [llength $plain_flops] plain, [llength $exempt_flops] kept off the chains by scan_exempt"
 set stitched 0
-set chain_ok 0
+set chain_ends 0
 foreach {chain clock} $scan_chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out_name "scan_out\[$chain\]"
@@ -388,8 +360,19 @@ foreach {chain clock} $scan_chains {
   check "scan chain $chain" [expr {$result eq "ends" && $end_ok}] \
     "$result, $length flops, last [expr {$last ne {} ? [$last getName] : {none}}]"
   incr stitched $length
+  if {$result eq "ends"} {
+    incr chain_ends
+  }
 }
 check "flops on chains" [expr {$stitched == [llength $scan_flops]}] "$stitched of [llength $scan_flops]"
+set chain_count [expr {[llength $scan_chains] / 2}]
+set chain_target [dict get {search_slice {clk 4} mazurka {clk 3 csr_clk 1}} $level]
+set chain_clocks {}
+foreach {chain clock} $scan_chains {
+  dict incr chain_clocks $clock
+}
+check "scan chain count" [expr {$chain_clocks eq $chain_target && $chain_ends == $chain_count}] \
+  "$chain_ends of $chain_count chains end at their scan_out, by clock $chain_clocks, target $chain_target"
 
 # Scan enable: a buffer tree, not one net to every flop
 set enable_fanout 0

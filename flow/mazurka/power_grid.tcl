@@ -21,10 +21,13 @@ while {[gets $map line] >= 0} {
       error "power grid: the bump map is for a die of $map_width x $map_height um, not $width x $height um: run make bump-map"
     }
   }
-  if {[string match #* $line] || [string match net,* $line]} continue
-  lassign [split $line ,] net x y
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 4 || [lindex $line 1] ni {VDD VSS}} {
+    error "power grid: unreadable line in $bump_map: $line"
+  }
+  lassign $line name net x y
   if {$x < 0 || $x > $width || $y < 0 || $y > $height} {
-    error "power grid: bump $net at $x $y lies outside the die of $width x $height um"
+    error "power grid: $name at $x $y lies outside the die of $width x $height um"
   }
   dict lappend bumps $x $net
 }

@@ -26,15 +26,17 @@ set single_macros    2
 # Pins: south and north over the top region on M5, west in the corridors on M4
 set pins_north       {m_axi_*}
 set pins_south       {dreq_* dret_* clk rst_n}
-set pins_west_north  {qcmd_* qres_*}
-set pins_west_south  {csr_* scan_*}
+# Commands enter the slices on their north edge and results leave on their
+# south edge, so qcmd_* takes the north corridor and qres_* the south one
+set pins_west_north  {qcmd_*}
+set pins_west_south  {qres_* csr_* scan_*}
 
 # Routing and supply: signals to M7, M8 and M9 for supply only
 set routing_layers   M2-M7
 set clock_layers     M4-M7
 set strap_pitch      5.4
 set bump_pitch       50.0
-set bump_map         flow/mazurka/bumps.csv
+set bump_map         flow/mazurka/bumps.txt
 set tap_distance     25
 set tap_cell         TAPCELL_ASAP7_75t_R
 
@@ -43,6 +45,9 @@ set scan_chains      {16 clk 17 clk 18 clk 19 csr_clk}
 set scan_order       lanes
 set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set sync_first_stage {*sync*stage1*}
+# Registers that carry the slices' chains along the corridors stay plain,
+# because in shift they must take their data input, not a chain of the top
+set scan_exempt      {*u_scan_pipe*}
 
 # Placement
 set place_density    0.6

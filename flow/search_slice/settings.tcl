@@ -5,7 +5,10 @@ set hardened_blocks {}
 
 # Floorplan
 set core_utilization 0.54
-set core_height      114.0
+# The macros' 84 um with 20 um rows above and below them for the port registers.
+# At 113.4 um the slice came out 171 um wide, and the 5:1 die then needed
+# corridors of 33 um where their wires need 21 um.
+set core_height      124.2
 set macro_halo       2.0
 set macro_back_gap   2.0
 # Queue banks on the west, filter banks on the east, nearest the pins
@@ -30,6 +33,7 @@ set scan_chains      {0 clk 1 clk 2 clk 3 clk}
 set scan_order       columns
 set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set sync_first_stage {*sync*stage1*}
+set scan_exempt      {}
 
 # Placement
 set place_density    0.62
