@@ -51,6 +51,7 @@
       "rtl/top/mz_regs.sv",
       "rtl/top/mz_return_sender.sv",
       "rtl/top/mz_router.sv",
+      "rtl/top/mz_scan_pipe.sv",
       "rtl/top/mz_side_bus.sv",
       "tb/models/fakeram7_128x64.sv",
       "tb/models/fakeram7_64x256.sv",

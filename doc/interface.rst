@@ -73,7 +73,10 @@ All ports but the register port and ``csr_rst_n`` are on ``clk``.
      - in, in, out
      - 1, 20, 20
      - Scan shift enable and chains. ``scan_en`` is also the test enable
-       of every clock gate. Hold it low in functional mode.
+       of every clock gate. Hold it low in functional mode. A chain of a
+       slice (bits 0 to 15) has two extra register stages before the slice
+       and two after it, so it is four bits longer than the slice's own
+       chain.
 
 Query commands
 --------------

@@ -459,6 +459,16 @@ Bits of ``scan_in`` and ``scan_out``  Chains                           Clock
 No chain ends on the first stage of a synchronizer, and no chain mixes clocks.
 The kit scan flop has only an inverted output, so a chain can invert its data.
 
+The chains of a slice run to the west edge, which is about 720 um of corridor
+from ``u_slice3``, and a port of the top has 0.68 ns of each cycle outside the
+block in mode ``func``. Each slice chain therefore passes two plain ``clk``
+registers between its ``scan_in`` bit and the slice, and two more between the
+slice and its ``scan_out`` bit, at every slice alike. These registers
+(instances ``u_scan_pipe_in`` and ``u_scan_pipe_out``) have no reset, are not
+swapped for scan flops and join no chain of the top, and placement spreads
+them along the corridor. A slice chain is then four bits longer at the top's
+pins than inside the slice.
+
 Memory BIST
 -----------
 

@@ -1,7 +1,7 @@
 // Search slice
 
 module search_slice #(
-  parameter int RETURN_BATCHES = 2
+  parameter int RETURN_BATCHES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -88,10 +88,12 @@ module slice_batch_packer (
   logic [1:0]         start_index;
   logic [2:0]         start_owner;
   logic               start_slot;
+  logic [BUFFERS-1:0][1:0] owner_flight;
 
   always_comb begin
     for (int index = 0; index < BUFFERS; index++) begin
-      behind[index] = 1'b0;
+      owner_flight[index] = in_flight[owner[index]];
+      behind[index]       = 1'b0;
       for (int other = 0; other < BUFFERS; other++) begin
         if (used[other] && older[other][index] && (owner[other] == owner[index])) begin
           behind[index] = 1'b1;
@@ -101,7 +103,7 @@ module slice_batch_packer (
     start       = 1'b0;
     start_index = '0;
     for (int index = BUFFERS - 1; index >= 0; index--) begin
-      if (used[index] && complete[index] && !behind[index] && (in_flight[owner[index]] != 2'b11)) begin
+      if (used[index] && complete[index] && !behind[index] && (owner_flight[index] != 2'b11)) begin
         start       = 1'b1;
         start_index = 2'(index);
       end
@@ -110,7 +112,18 @@ module slice_batch_packer (
       start = 1'b0;
     end
     start_owner = owner[start_index];
-    start_slot  = in_flight[start_owner][0];
+    start_slot  = owner_flight[start_index][0];
+  end
+
+  // Mark the batch slot in flight one cycle after the start
+  // The next start is at least eight cycles away, so the late mark is never missed.
+  logic       flight_set;
+  logic [2:0] flight_owner;
+  logic       flight_slot;
+
+  always_ff @(posedge clk) begin
+    flight_owner <= start_owner;
+    flight_slot  <= start_slot;
   end
 
   // Track buffers, ages and batch slots
@@ -119,8 +132,9 @@ module slice_batch_packer (
       used      <= '0;
       complete  <= '0;
       filling   <= 1'b0;
-      in_flight <= '0;
-      credits   <= 2'd2;
+      in_flight  <= '0;
+      flight_set <= 1'b0;
+      credits    <= 2'd2;
       sending   <= 1'b0;
       send_beat <= '0;
     end else begin
@@ -147,7 +161,6 @@ module slice_batch_packer (
         send_index <= start_index;
         send_beat  <= '0;
         send_slot  <= start_slot;
-        in_flight[start_owner][start_slot] <= 1'b1;
       end else if (sending) begin
         send_beat <= send_beat + 3'd1;
         if (send_beat == 3'd7) begin
@@ -155,6 +168,11 @@ module slice_batch_packer (
           used[send_index]     <= 1'b0;
           complete[send_index] <= 1'b0;
         end
+      end
+
+      flight_set <= start;
+      if (flight_set) begin
+        in_flight[flight_owner][flight_slot] <= 1'b1;
       end
 
       if (returned_valid) begin

@@ -18,9 +18,33 @@ module slice_batch_sorter (
 
   typedef logic [7:0][63:0] batch_t;
 
+  // Compare two keys as a tree of byte compares
+  // A plain 64-bit less-than is built as a long carry chain, which does not fit one stage with its exchange.
+  function automatic logic key_less(input logic [63:0] left, input logic [63:0] right);
+    logic [7:0] less;
+    logic [7:0] equal;
+    logic [3:0] pair_less;
+    logic [3:0] pair_equal;
+    logic [1:0] quad_less;
+    logic       upper_equal;
+    for (int group = 0; group < 8; group++) begin
+      less[group]  = left[8*group +: 8] < right[8*group +: 8];
+      equal[group] = left[8*group +: 8] == right[8*group +: 8];
+    end
+    for (int group = 0; group < 4; group++) begin
+      pair_less[group]  = less[2*group+1] || (equal[2*group+1] && less[2*group]);
+      pair_equal[group] = equal[2*group+1] && equal[2*group];
+    end
+    for (int group = 0; group < 2; group++) begin
+      quad_less[group] = pair_less[2*group+1] || (pair_equal[2*group+1] && pair_less[2*group]);
+    end
+    upper_equal = pair_equal[3] && pair_equal[2];
+    key_less    = quad_less[1] || (upper_equal && quad_less[0]);
+  endfunction
+
   function automatic batch_t exchange(input batch_t keys, input int low, input int high);
     exchange = keys;
-    if (keys[high] < keys[low]) begin
+    if (key_less(keys[high], keys[low])) begin
       exchange[low]  = keys[high];
       exchange[high] = keys[low];
     end
@@ -69,7 +93,7 @@ module slice_batch_sorter (
   logic [STAGES:1]      valid;
   logic [STAGES:1][2:0] query;
   batch_t               stage [1:STAGES];
-  logic [STAGES:1]      ready;
+  logic [STAGES:1]      leave;
   logic [STAGES:1]      stage_clock;
   logic [STAGES:1]      advance;
   batch_t               last_stage;
@@ -77,15 +101,17 @@ module slice_batch_sorter (
   assign last_stage = stage[STAGES];
 
   // Move batches down the pipeline
+  // A batch moves on only into a stage that is empty now, so the take of the merger reaches the last stage alone. A
+  // batch comes about every 35 cycles, and the bubbles cost nothing.
   always_comb begin
-    ready[STAGES] = !valid[STAGES] || out_take;
-    for (int index = STAGES - 1; index >= 1; index--) begin
-      ready[index] = !valid[index] || ready[index+1];
-    end
-    advance[1] = in_valid && ready[1];
+    advance[1] = in_valid && !valid[1];
     for (int index = 2; index <= STAGES; index++) begin
-      advance[index] = valid[index-1] && ready[index];
+      advance[index] = valid[index-1] && !valid[index];
     end
+    for (int index = 1; index < STAGES; index++) begin
+      leave[index] = advance[index+1];
+    end
+    leave[STAGES] = out_take;
   end
 
   assign in_take = advance[1];
@@ -97,7 +123,7 @@ module slice_batch_sorter (
       for (int index = 1; index <= STAGES; index++) begin
         if (advance[index]) begin
           valid[index] <= 1'b1;
-        end else if (ready[index]) begin
+        end else if (leave[index]) begin
           valid[index] <= 1'b0;
         end
       end

@@ -70,7 +70,8 @@ module slice_queue_merger (
 
   // Choose the next merge, a drain read going first
   // A merge of another query may start in the cycle in which the last one reports, which holds no bank access. The same
-  // query waits a cycle for its length and bank select.
+  // query waits a cycle for its length and bank select. Query control never asks a marking pass for the query that is
+  // merging, so only the batch needs the query compare.
   logic       start;
   logic       start_batch;
   logic [2:0] start_query;
@@ -85,7 +86,8 @@ module slice_queue_merger (
         end
       end
     end
-    start       = (!busy || (done && (start_query != query))) && !drain_read && (batch_valid || (mark_request != '0));
+    start       = (!busy || done) && !drain_read
+                  && ((batch_valid && (!busy || (batch_query != query))) || (!batch_valid && (mark_request != '0)));
     drain_grant = !busy && drain_read;
   end
 
@@ -102,6 +104,29 @@ module slice_queue_merger (
     step        = loop_run && heads_ready;
   end
 
+  // Compare two keys as a tree of byte compares, to keep the loop short
+  function automatic logic [1:0] key_order(input logic [63:0] left, input logic [63:0] right);
+    logic [7:0] less;
+    logic [7:0] equal;
+    logic [3:0] pair_less;
+    logic [3:0] pair_equal;
+    logic [1:0] quad_less;
+    logic [1:0] quad_equal;
+    for (int group = 0; group < 8; group++) begin
+      less[group]  = left[8*group +: 8] < right[8*group +: 8];
+      equal[group] = left[8*group +: 8] == right[8*group +: 8];
+    end
+    for (int group = 0; group < 4; group++) begin
+      pair_less[group]  = less[2*group+1] || (equal[2*group+1] && less[2*group]);
+      pair_equal[group] = equal[2*group+1] && equal[2*group];
+    end
+    for (int group = 0; group < 2; group++) begin
+      quad_less[group]  = pair_less[2*group+1] || (pair_equal[2*group+1] && pair_less[2*group]);
+      quad_equal[group] = pair_equal[2*group+1] && pair_equal[2*group];
+    end
+    key_order = {quad_less[1] || (quad_equal[1] && quad_less[0]), quad_equal[1] && quad_equal[0]};
+  endfunction
+
   // Take the two smallest heads and advance both lists
   // Equal keys are one ID, and the queue's copy is kept because it may be expanded.
   logic [63:0] queue_head0;
@@ -114,21 +139,29 @@ module slice_queue_merger (
   logic        out1_expanded;
   logic [1:0]  queue_advance;
   logic [1:0]  batch_advance;
+  logic [1:0]  order00;
+  logic [1:0]  order10;
+  logic [1:0]  order01;
+  logic [1:0]  order11;
 
   always_comb begin
     queue_head0 = window_key[0];
     queue_head1 = window_key[1];
     batch_head0 = batch[0];
     batch_head1 = batch[1];
-    if (queue_head0 < batch_head0) begin
+    order00     = key_order(queue_head0, batch_head0);
+    order10     = key_order(queue_head1, batch_head0);
+    order01     = key_order(queue_head0, batch_head1);
+    order11     = key_order(queue_head1, batch_head1);
+    if (order00[1]) begin
       out0          = queue_head0;
       out0_expanded = window_expanded[0];
-      if (queue_head1 < batch_head0) begin
+      if (order10[1]) begin
         out1          = queue_head1;
         out1_expanded = window_expanded[1];
         queue_advance = 2'd2;
         batch_advance = 2'd0;
-      end else if (queue_head1 == batch_head0) begin
+      end else if (order10[0]) begin
         out1          = queue_head1;
         out1_expanded = window_expanded[1];
         queue_advance = 2'd2;
@@ -139,15 +172,15 @@ module slice_queue_merger (
         queue_advance = 2'd1;
         batch_advance = 2'd1;
       end
-    end else if (queue_head0 == batch_head0) begin
+    end else if (order00[0]) begin
       out0          = queue_head0;
       out0_expanded = window_expanded[0];
-      if (queue_head1 < batch_head1) begin
+      if (order11[1]) begin
         out1          = queue_head1;
         out1_expanded = window_expanded[1];
         queue_advance = 2'd2;
         batch_advance = 2'd1;
-      end else if (queue_head1 == batch_head1) begin
+      end else if (order11[0]) begin
         out1          = queue_head1;
         out1_expanded = window_expanded[1];
         queue_advance = 2'd2;
@@ -161,12 +194,12 @@ module slice_queue_merger (
     end else begin
       out0          = batch_head0;
       out0_expanded = 1'b0;
-      if (queue_head0 < batch_head1) begin
+      if (order01[1]) begin
         out1          = queue_head0;
         out1_expanded = window_expanded[0];
         queue_advance = 2'd1;
         batch_advance = 2'd1;
-      end else if (queue_head0 == batch_head1) begin
+      end else if (order01[0]) begin
         out1          = queue_head0;
         out1_expanded = window_expanded[0];
         queue_advance = 2'd1;
@@ -304,11 +337,9 @@ module slice_queue_merger (
 
       if (write_valid) begin
         pick_found <= pick_found || mark_low || mark_high;
-        if (mark_low) begin
-          pick <= write_low[31:0];
-        end else if (mark_high) begin
-          pick <= write_high[31:0];
-        end
+      end
+      if (write_valid && !pick_found) begin
+        pick <= mark_low ? write_low[31:0] : write_high[31:0];
       end
     end
   end

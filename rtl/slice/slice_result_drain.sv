@@ -32,6 +32,7 @@ module slice_result_drain (
   localparam logic [3:0] STATUS_AXI_ERROR = 4'd3;
 
   logic         active;
+  logic         sizing;
   logic         header;
   logic [6:0]   total;
   logic [6:0]   entry;
@@ -66,7 +67,7 @@ module slice_result_drain (
 
   always_comb begin
     row_entry  = entry[0] ? row_high : row_low;
-    word_ready = header || row_valid;
+    word_ready = (header && !sizing) || row_valid;
     res_valid  = active && word_ready && (credits != '0);
     res_query  = drain_query;
     if (header) begin
@@ -85,19 +86,21 @@ module slice_result_drain (
   assign drain_done = res_valid && res_last;
 
   // Read a row whenever the buffer is empty
-  assign drain_read = active && !row_valid && !read_wait && (entry < total);
+  assign drain_read = active && !sizing && !row_valid && !read_wait && (entry < total);
   assign drain_bank = bank_select[drain_query];
   assign drain_addr = {drain_query, entry[5:1]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active    <= 1'b0;
+      sizing    <= 1'b0;
       credits   <= 3'd4;
       row_valid <= 1'b0;
       read_wait <= 1'b0;
     end else begin
       credits <= credits + {2'b0, res_credit} - {2'b0, res_valid};
 
+      sizing <= drain_start;
       if (drain_start) begin
         active    <= 1'b1;
         row_valid <= 1'b0;
@@ -121,14 +124,21 @@ module slice_result_drain (
     end
   end
 
+  // Size the result in the cycle after the start, from the registered query
+  always_ff @(posedge clk) begin
+    if (sizing) begin
+      total <= axi_error[drain_query] ? '0
+               : (result_count[drain_query] < queue_length[drain_query]) ? result_count[drain_query]
+               : queue_length[drain_query];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (drain_start) begin
       drain_query <= pick;
       header      <= 1'b1;
       entry       <= '0;
       id_word     <= 1'b0;
-      total       <= axi_error[pick] ? '0
-                     : (result_count[pick] < queue_length[pick]) ? result_count[pick] : queue_length[pick];
     end else if (res_valid) begin
       if (header) begin
         header <= 1'b0;

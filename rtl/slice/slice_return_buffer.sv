@@ -1,7 +1,7 @@
 // Return buffer
 
 module slice_return_buffer #(
-  parameter int RETURN_BATCHES = 2
+  parameter int RETURN_BATCHES = 1
 ) (
   input  logic             clk,
   input  logic             reset_n,

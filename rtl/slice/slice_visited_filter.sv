@@ -68,6 +68,41 @@ module slice_visited_filter (
     hash_index = low ^ top;
   endfunction
 
+  // Hold the beat of the line that the position is in
+  // The beat is loaded one cycle ahead, so the head ID comes from a four-way select rather than from all 32 IDs.
+  logic [3:0][31:0] head_beat;
+  logic             head_loaded;
+  logic [2:0]       load_beat;
+  logic             load_next;
+  logic [3:0][31:0] load_ids;
+
+  always_comb begin
+    load_beat = head_loaded ? position[4:2] + 3'd1 : position[4:2];
+    load_next = !head_loaded || (issue && (position[1:0] == 2'd3));
+    load_ids  = '0;
+    for (int beat = 0; beat < 8; beat++) begin
+      if (load_beat == 3'(beat)) begin
+        load_ids = ids[4*beat +: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_loaded <= 1'b0;
+    end else if (release_line) begin
+      head_loaded <= 1'b0;
+    end else if (load_next) begin
+      head_loaded <= {1'b0, load_beat} < beats;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_next) begin
+      head_beat <= load_ids;
+    end
+  end
+
   // Hash the ID at the head of the line
   // The head waits while the last stage writes its bank, because each bank has a single port.
   // The row written by the ID just ahead is taken from the bypass instead of the read data.
@@ -82,12 +117,12 @@ module slice_visited_filter (
   logic        pipe_empty;
 
   always_comb begin
-    head_id       = ids[position];
+    head_id       = head_beat[position[1:0]];
     head_mixed    = hash_mix(head_id);
     head_tag      = hash_tag(head_mixed[21:6]);
     head_index    = hash_index(head_mixed[5:0], head_mixed[21:16]);
     head_pad      = head_id == NO_NODE;
-    head_ready    = held && ({1'b0, position} < {beats, 2'b00}) && !clearing;
+    head_ready    = held && head_loaded && !clearing;
     head_conflict = s2_valid && s2_write && (s2_bank == head_index[5]) && !head_pad;
     pipe_empty    = !s1_valid && !s2_valid;
     clear_taken   = clear_valid && !clearing && pipe_empty && (position == '0) && packer_room;
@@ -136,16 +171,15 @@ module slice_visited_filter (
     end
   end
 
+  // Load the first stage in every cycle, since it is read only after an issue
   always_ff @(posedge clk) begin
-    if (issue) begin
-      s1_read  <= !head_pad;
-      s1_bank  <= head_index[5];
-      s1_addr  <= {held_query, head_index[4:0]};
-      s1_tag   <= head_tag;
-      s1_id    <= head_id;
-      s1_query <= held_query;
-      s1_last  <= position == 5'd31;
-    end
+    s1_read  <= !head_pad;
+    s1_bank  <= head_index[5];
+    s1_addr  <= {held_query, head_index[4:0]};
+    s1_tag   <= head_tag;
+    s1_id    <= head_id;
+    s1_query <= held_query;
+    s1_last  <= position == 5'd31;
   end
 
   // Compare the set with the tag

@@ -250,13 +250,37 @@ module mazurka (
     );
   end
 
+  // Scan pipes between the west edge and each slice
+  // The chains of the east slices cross the whole die, so every slice chain gets two registers on each side of the
+  // slice, placed along the corridor.
+  logic [15:0] slice_scan_in;
+  logic [15:0] slice_scan_out;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_scan
+    mz_scan_pipe #(
+      .WIDTH (4)
+    ) u_scan_pipe_in (
+      .clk (clk),
+      .d   (scan_in[4*slice +: 4]),
+      .q   (slice_scan_in[4*slice +: 4])
+    );
+
+    mz_scan_pipe #(
+      .WIDTH (4)
+    ) u_scan_pipe_out (
+      .clk (clk),
+      .d   (slice_scan_out[4*slice +: 4]),
+      .q   (scan_out[4*slice +: 4])
+    );
+  end
+
   // Slices, west to east
   search_slice u_slice0 (
     .clk            (clk),
     .rst_n          (slice_rst_n[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:0]),
-    .scan_out       (scan_out[3:0]),
+    .scan_in        (slice_scan_in[3:0]),
+    .scan_out       (slice_scan_out[3:0]),
     .cmd_valid      (slice_cmd_valid[0]),
     .cmd_query      (slice_cmd_query[2:0]),
     .cmd_entry      (slice_cmd_entry[31:0]),
@@ -300,8 +324,8 @@ module mazurka (
     .clk            (clk),
     .rst_n          (slice_rst_n[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4]),
+    .scan_in        (slice_scan_in[7:4]),
+    .scan_out       (slice_scan_out[7:4]),
     .cmd_valid      (slice_cmd_valid[1]),
     .cmd_query      (slice_cmd_query[5:3]),
     .cmd_entry      (slice_cmd_entry[63:32]),
@@ -345,8 +369,8 @@ module mazurka (
     .clk            (clk),
     .rst_n          (slice_rst_n[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:8]),
-    .scan_out       (scan_out[11:8]),
+    .scan_in        (slice_scan_in[11:8]),
+    .scan_out       (slice_scan_out[11:8]),
     .cmd_valid      (slice_cmd_valid[2]),
     .cmd_query      (slice_cmd_query[8:6]),
     .cmd_entry      (slice_cmd_entry[95:64]),
@@ -390,8 +414,8 @@ module mazurka (
     .clk            (clk),
     .rst_n          (slice_rst_n[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12]),
+    .scan_in        (slice_scan_in[15:12]),
+    .scan_out       (slice_scan_out[15:12]),
     .cmd_valid      (slice_cmd_valid[3]),
     .cmd_query      (slice_cmd_query[11:9]),
     .cmd_entry      (slice_cmd_entry[127:96]),
@@ -465,6 +489,7 @@ module mazurka (
   logic [47:0] base;
   logic        bist_request;
   logic        clear_request;
+  logic        hold_request;
   logic        query_active;
   logic        clear_busy;
   logic        bist_busy;
@@ -488,6 +513,7 @@ module mazurka (
     .base           (base),
     .bist_request   (bist_request),
     .clear_request  (clear_request),
+    .hold_request   (hold_request),
     .query_active   (query_active),
     .clear_busy     (clear_busy),
     .bist_busy      (bist_busy),
@@ -535,7 +561,7 @@ module mazurka (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .run_enable    (run_enable),
-    .hold_commands (clear_busy || bist_busy),
+    .hold_commands (clear_busy || bist_busy || hold_request),
     .query_active  (query_active),
     .qcmd_valid    (qcmd_valid),
     .qcmd_ready    (qcmd_ready),

@@ -274,7 +274,7 @@ module mz_cache (
   logic [3:0]   pick_merged;
   logic [3:0]   pick;
   logic [1:0]   pick_slice;
-  logic [1:0]   last_slice;
+  logic [3:0]   after_slice;
   logic         result_valid;
   logic [2:0]   result_state;
   logic [3:0]   result_read;
@@ -317,12 +317,14 @@ module mz_cache (
 
   // Pick a slice round robin and read its tag
   always_comb begin
-    logic [1:0] candidate;
+    logic [3:0] above;
+    logic [3:0] choose;
+    above      = pick_valid & after_slice;
+    choose     = (above != '0) ? above : pick_valid;
     pick_slice = '0;
-    for (int offset = 4; offset >= 1; offset--) begin
-      candidate = last_slice + 2'(offset);
-      if (pick_valid[candidate]) begin
-        pick_slice = candidate;
+    for (int slice = 3; slice >= 0; slice--) begin
+      if (choose[slice]) begin
+        pick_slice = 2'(slice);
       end
     end
   end
@@ -338,8 +340,21 @@ module mz_cache (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_slice      <= 2'd3;
-      lookup_valid    <= 1'b0;
+      after_slice  <= '0;
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= lookup_fire;
+      if (lookup_fire) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          after_slice[slice] <= 2'(slice) > pick_slice;
+        end
+      end
+    end
+  end
+
+  // Load the lookup stage in every cycle, since it is read only with a lookup in it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       lookup_slice    <= '0;
       lookup_query    <= '0;
       lookup_node     <= '0;
@@ -347,16 +362,12 @@ module mz_cache (
       lookup_own_read <= 1'b0;
       lookup_merged   <= 1'b0;
     end else begin
-      lookup_valid <= lookup_fire;
-      if (lookup_fire) begin
-        last_slice      <= pick_slice;
-        lookup_slice    <= pick_slice;
-        lookup_query    <= pick_query[3*pick_slice +: 3];
-        lookup_node     <= pick_node[32*pick_slice +: 32];
-        lookup_failed   <= pick_failed[pick_slice];
-        lookup_own_read <= pick_own_read[pick_slice];
-        lookup_merged   <= pick_merged[pick_slice];
-      end
+      lookup_slice    <= pick_slice;
+      lookup_query    <= pick_query[3*pick_slice +: 3];
+      lookup_node     <= pick_node[32*pick_slice +: 32];
+      lookup_failed   <= pick_failed[pick_slice];
+      lookup_own_read <= pick_own_read[pick_slice];
+      lookup_merged   <= pick_merged[pick_slice];
     end
   end
 

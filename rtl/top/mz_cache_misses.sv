@@ -76,21 +76,24 @@ module mz_cache_misses (
   logic [31:0] node   [16];
 
   // Match the lookup's index, which has at most one read
+  // The match is one-hot, so each field is an OR over the entries rather than a priority chain.
+  logic [15:0] index_match;
+
   always_comb begin
-    index_hit       = 1'b0;
     index_read      = '0;
     index_done      = 1'b0;
     index_held      = 1'b0;
     index_same_node = 1'b0;
-    for (int read = 15; read >= 0; read--) begin
-      if (state[read] != FREE && node[read][6:0] == lookup_node[6:0]) begin
-        index_hit       = 1'b1;
-        index_read      = 4'(read);
-        index_done      = done[read];
-        index_held      = state[read] == HELD;
-        index_same_node = node[read][31:7] == lookup_node[31:7];
+    for (int read = 0; read < 16; read++) begin
+      index_match[read] = (state[read] != FREE) && (node[read][6:0] == lookup_node[6:0]);
+      if (index_match[read]) begin
+        index_read = index_read | 4'(read);
       end
+      index_done      = index_done || (index_match[read] && done[read]);
+      index_held      = index_held || (index_match[read] && (state[read] == HELD));
+      index_same_node = index_same_node || (index_match[read] && (node[read][31:7] == lookup_node[31:7]));
     end
+    index_hit = index_match != '0;
   end
 
   // Find a free entry
@@ -222,7 +225,7 @@ module mz_cache_misses (
       read_failed[read] = failed[read];
       read_held[read]   = done[read] && !failed[read] && !stale[read] && !clear_start;
       read_free[read]   = state[read] == HELD &&
-                          (clear_start || (drop_waiter && index_read == 4'(read) && waiters[read] == 6'd1));
+                          (clear_start || (drop_waiter && index_match[read] && waiters[read] == 6'd1));
     end
   end
 
@@ -251,11 +254,13 @@ module mz_cache_misses (
         end
       end
 
-      if (add_waiter) begin
-        waiters[index_read] <= waiters[index_read] + 6'd1;
-      end
-      if (drop_waiter) begin
-        waiters[index_read] <= waiters[index_read] - 6'd1;
+      for (int read = 0; read < 16; read++) begin
+        if (add_waiter && index_match[read]) begin
+          waiters[read] <= waiters[read] + 6'd1;
+        end
+        if (drop_waiter && index_match[read]) begin
+          waiters[read] <= waiters[read] - 6'd1;
+        end
       end
 
       if (allocate) begin
@@ -316,6 +321,8 @@ module mz_cache_misses (
   // Check the read data channel
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert ($onehot0(index_match))
+        else $error("cache: two reads of one index");
       assert (!beat_valid || (state[beat_read] == OUT && !done[beat_read]))
         else $error("cache: read beat for ID %0d that is not outstanding", beat_read);
       assert (!beat_valid || beat_last == second[beat_read])

@@ -55,7 +55,7 @@ module mz_cache_requests (
   logic        merged   [8];
   logic [31:0] node     [8];
   logic [7:0]  eligible;
-  logic [2:0]  last_pick;
+  logic [7:0]  after_pick;
 
   // Store the node only when a request arrives
   logic node_clk;
@@ -79,16 +79,17 @@ module mz_cache_requests (
     end
   end
 
-  // Pick round robin after the last pick
+  // Pick round robin, the lowest eligible query above the last pick first
   always_comb begin
-    logic [2:0] candidate;
-    pick_valid = 1'b0;
+    logic [7:0] above;
+    logic [7:0] choose;
+    above      = eligible & after_pick;
+    choose     = (above != '0) ? above : eligible;
+    pick_valid = eligible != '0;
     pick_query = '0;
-    for (int offset = 8; offset >= 1; offset--) begin
-      candidate = last_pick + 3'(offset);
-      if (eligible[candidate]) begin
-        pick_valid = 1'b1;
-        pick_query = candidate;
+    for (int query = 7; query >= 0; query--) begin
+      if (choose[query]) begin
+        pick_query = 3'(query);
       end
     end
   end
@@ -101,7 +102,7 @@ module mz_cache_requests (
   // Step each request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_pick <= 3'd7;
+      after_pick <= '0;
       for (int query = 0; query < 8; query++) begin
         state[query]    <= IDLE;
         read[query]     <= '0;
@@ -111,7 +112,9 @@ module mz_cache_requests (
       end
     end else begin
       if (pick) begin
-        last_pick <= pick_query;
+        for (int query = 0; query < 8; query++) begin
+          after_pick[query] <= 3'(query) > pick_query;
+        end
       end
       for (int query = 0; query < 8; query++) begin
         case (state[query])

@@ -369,8 +369,9 @@ module mz_query_port (
     end
   end
 
+  // Take the distance word whenever the phase waits for it, the last load being the valid one
   always_ff @(posedge clk) begin
-    if (owner_word_valid && (phase == PHASE_DISTANCE)) begin
+    if (phase == PHASE_DISTANCE) begin
       held_distance <= owner_word[30:0];
     end
   end
@@ -391,9 +392,15 @@ module mz_query_port (
     end
   end
 
+  // Load the payload in every cycle with the valid low, so that the last load is the beat sent
+  always_ff @(posedge clk) begin
+    if (!qres_valid) begin
+      qres_data <= beat_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (beat_load) begin
-      qres_data       <= beat_data;
       beat_last       <= beat_ends_result;
       beat_frees_slot <= !owner[ERROR_SOURCE];
     end

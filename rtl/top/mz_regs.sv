@@ -16,6 +16,7 @@ module mz_regs (
   output logic [47:0]  base,
   output logic         bist_request,
   output logic         clear_request,
+  output logic         hold_request,
 
   // state
   input  logic         query_active,
@@ -57,6 +58,9 @@ module mz_regs (
   assign write_base = access && access_write && ((access_address == ADDRESS_BASE_LO) || (access_address == ADDRESS_BASE_HI));
   assign base_taken = write_base && !query_active;
   assign bist_taken = write_ctrl && access_wdata[1] && !run_enable && !query_active && !clear_busy && !bist_busy;
+
+  // Hold commands from the write that takes a base or a BIST start until the BIST control shows it busy
+  assign hold_request = base_taken || bist_taken || clear_request || bist_request;
 
   // Control, base and refusal flags
   logic [31:7] base_low;
@@ -127,6 +131,13 @@ module mz_regs (
     end
   end
 
+  // Add a step to a counter, with the upper half selected by the carry of the lower
+  function automatic logic [31:0] count_up(input logic [31:0] value, input logic [3:0] step);
+    logic [16:0] low;
+    low      = {1'b0, value[15:0]} + {13'b0, step};
+    count_up = {low[16] ? value[31:16] + 16'd1 : value[31:16], low[15:0]};
+  endfunction
+
   // Counters
   logic [31:0] distances;
   logic [31:0] merges;
@@ -147,20 +158,20 @@ module mz_regs (
       merge_max  <= '0;
     end else begin
       if (accepted_pulse) begin
-        distances <= distances + 32'd8;
+        distances <= count_up(distances, 4'd8);
       end
-      merges <= merges + 32'(merge_count);
+      merges <= count_up(merges, {1'b0, merge_count});
       if (hit_pulse) begin
-        hits <= hits + 32'd1;
+        hits <= count_up(hits, 4'd1);
       end
       if (miss_pulse) begin
-        misses <= misses + 32'd1;
+        misses <= count_up(misses, 4'd1);
       end
       if (dropped_pulse) begin
-        dropped <= dropped + 32'd1;
+        dropped <= count_up(dropped, 4'd1);
       end
       if (axi_error_pulse) begin
-        axi_errors <= axi_errors + 32'd1;
+        axi_errors <= count_up(axi_errors, 4'd1);
       end
       merge_max <= (merge_max_low > merge_max_high) ? merge_max_low : merge_max_high;
     end

@@ -1,0 +1,23 @@
+// Scan pipe
+
+// Plain registers with no reset. They stay off the top's own chains and add
+// their stages to the slice chain that passes through them.
+module mz_scan_pipe #(
+  parameter int WIDTH = 4
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
