@@ -9,11 +9,12 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from mazurka_model import (NO_NODE, NEIGHBORS, STATUS_BUSY, Command, Graph,  # noqa: E402
-                           busy_result, distance, filter_hash, mix, search)
+                           busy_result, distance, filter_hash, mix, raw_tag, search)
 
 NODES = 6000
 SEEDS = (0x0000_0000, 0xA5A5_1234)
-RECORD_WORDS = 68
+RECORD_WORDS = 69
+CASE_RECORDS = 128
 
 # Fixed nodes of both graphs
 EMPTY = 0x00E0_0001
@@ -27,6 +28,9 @@ ERROR_NEIGHBOR = 0x0E00_0001
 ERROR_PARENT = 0x0E00_0002
 HUB = 0x0000_4B2A
 CONFLICT = [0x0AA0_002A + 0x80 * way for way in range(8)]
+ZERO_TAG = 0x0020_0000
+TIE = 0x00D1_0000
+TIE_KEY = 0x0000_71E0
 FILL_FIRST = 0x0F00_0033
 FILL_SECOND = 0x0F00_00B3
 
@@ -50,6 +54,97 @@ def fan_neighbors():
             tags.add(tag)
             found.append(node)
     return found
+
+
+def zero_tag_neighbors(random_set):
+    """Return 16 IDs whose hashed tag is 0, each in a set of its own, then
+    two IDs whose tag is 1 in the sets of the first two, and 14 others."""
+    zero = []
+    sets = set()
+    high = 0
+    while len(zero) < 16:
+        high += 1
+        node = high << 22 | (high >> 6 & 0xF) << 6 | mix(high) & 0x3F
+        index, _ = filter_hash(node)
+        if raw_tag(node) == 0 and index not in sets and node not in random_set:
+            sets.add(index)
+            zero.append(node)
+
+    # The 0 to 1 rule makes these aliases of the first two zero-tag IDs
+    aliases = []
+    for target in zero[:2]:
+        index, _ = filter_hash(target)
+        candidate = 1 << 6 | index
+        assert filter_hash(candidate) == (index, 1) and raw_tag(candidate) == 1
+        aliases.append(candidate)
+
+    others = []
+    candidate = 0x0300_0000
+    while len(others) < 12:
+        candidate += 0x1234
+        index, _ = filter_hash(candidate)
+        if index not in sets and candidate not in random_set:
+            sets.add(index)
+            others.append(candidate)
+    return zero[:8] + aliases + zero[8:] + [zero[3], zero[9]] + others
+
+
+def tied_pairs(candidates, accept, count, random_set):
+    """Return count pairs (x, y) of IDs with one distance under TIE_KEY for
+    which accept(x, y) holds."""
+    first_seen = {}
+    pairs = []
+    for node in candidates:
+        if node == NO_NODE or node in random_set:
+            continue
+        dist = distance(TIE_KEY, node)
+        other = first_seen.get(dist)
+        if other is None:
+            first_seen[dist] = node
+            continue
+        for x, y in ((node, other), (other, node)):
+            if accept(x, y):
+                pairs.append((x, y))
+                del first_seen[dist]
+                break
+        if len(pairs) == count:
+            return pairs
+    raise ValueError("no tied pairs found")
+
+
+def id_byte(node, position):
+    return node >> (8 * position) & 0xFF
+
+
+def tied_neighbors(random_set):
+    """Return 16 pairs of IDs with equal distances under TIE_KEY, so that
+    their order rests on the ID bytes alone. In each pair, x stands in the
+    later lane and y in the earlier one. Batches 0 and 2 hold the partners
+    four lanes apart, where they meet once each half is sorted, and batches 1
+    and 3 in adjacent lanes."""
+    random_ids = (mix(index ^ 0x71E0_0000) for index in range(1, 1 << 22))
+    top_fixed = (0x5A00_0000 | mix(index) & 0xFF_FFFF for index in range(1, 1 << 22))
+    second_fixed = (0x3C00_0000 | mix(index) & 0xFF_FFFF for index in range(1, 1 << 22))
+    two_fixed = (prefix << 16 | low for prefix in range(0x1E2D, 0x1F2D) for low in range(1 << 16))
+
+    # Each pattern leaves the order to the compare of one byte
+    same_top = tied_pairs(top_fixed, lambda x, y: x < y, 4, random_set)
+    ahead_low = tied_pairs(random_ids, lambda x, y: id_byte(x, 3) > id_byte(y, 3)
+                           and id_byte(x, 2) < id_byte(y, 2), 4, random_set)
+    same_top_low = tied_pairs(second_fixed, lambda x, y: id_byte(x, 2) > id_byte(y, 2)
+                              and id_byte(x, 1) < id_byte(y, 1), 4, random_set)
+    same_two = tied_pairs(two_fixed, lambda x, y: id_byte(x, 1) > id_byte(y, 1)
+                          and id_byte(x, 0) < id_byte(y, 0), 4, random_set)
+
+    neighbors = []
+    for group, apart in ((same_top, True), (same_top_low, False), (ahead_low, True), (same_two, False)):
+        if apart:
+            neighbors += [y for x, y in group] + [x for x, y in group]
+        else:
+            neighbors += [node for x, y in group for node in (y, x)]
+    assert len(set(neighbors)) == NEIGHBORS
+    assert len({distance(TIE_KEY, node) for node in neighbors}) == NEIGHBORS // 2
+    return neighbors
 
 
 def build_graphs():
@@ -83,12 +178,17 @@ def build_graphs():
         others = [CONFLICT[(way + step) % len(CONFLICT)] for step in (1, 3, 5)]
         special[node] = others + random_ids(base, rng, NEIGHBORS - len(others))
 
+    # IDs whose hashed tag is 0, with aliases through the 0 to 1 rule
+    random_set = {base.random_node(index) for index in range(NODES)}
+    special[ZERO_TAG] = zero_tag_neighbors(random_set)
+    special[TIE] = tied_neighbors(random_set)
+
     # Check that every list is full and no fixed node is also a random node
     assert all(len(neighbors) == NEIGHBORS for neighbors in special.values())
-    random_set = {base.random_node(index) for index in range(NODES)}
     assert NO_NODE not in random_set
     assert len(random_set) == NODES
-    for node in list(special) + [FILL_FIRST, FILL_SECOND] + list(ALIAS_PAIR):
+    for node in (list(special) + [FILL_FIRST, FILL_SECOND] + list(ALIAS_PAIR)
+                 + special[ZERO_TAG] + special[TIE]):
         assert node not in random_set, hex(node)
     assert FILL_FIRST & 0x7F == FILL_SECOND & 0x7F
     assert len({node & 0x7F for node in CONFLICT}) == 1
@@ -119,12 +219,13 @@ class Case:
 
 
 def workload_case(graphs):
+    # Twenty expansions a query keep the startup below a tenth of the window
     case = Case("workload", 1)
     for slot in range(32):
         if slot % 4 == 0:
-            case.add(0, case.node(graphs), slot, 64, 64, 9)
+            case.add(0, case.node(graphs), slot, 64, 64, 20)
         else:
-            case.add(0, case.node(graphs), slot, 32, 16, 9)
+            case.add(0, case.node(graphs), slot, 32, 16, 20)
     return case
 
 
@@ -200,15 +301,29 @@ def filter_case(graphs):
     case = Case("filter", 7)
     case.add(0, FAN, 0, 64, 64, 6, key=0x0000_FA00)
     case.add(0, ALIAS, 9, 32, 32, 5, key=0x0000_A11A)
-    case.add(0, CLIQUE[0], 18, 8, 8, 20)
-    case.add(0, EMPTY, 27, 4, 4, 20)
     case.add(0, case.node(graphs), 5, 16, 8, 0)
+    case.add(0, ZERO_TAG, 13, 32, 32, 3, key=0x0000_2E80)
+
+    # Hop limits of 64 and 128 on every slice, which a limit bit stuck at 0 would make 0
+    case.add(0, CLIQUE[1], 2, 8, 8, 64)
+    case.add(0, CLIQUE[3], 10, 8, 8, 128)
+    case.add(0, CLIQUE[0], 18, 8, 8, 64)
+    case.add(0, EMPTY, 27, 4, 4, 128)
+
+    # Pairs of IDs with equal distances, ordered by ID, on every slice
+    for slot in (4, 12, 20, 28):
+        case.add(0, TIE, slot, 64, 64, 2, key=TIE_KEY)
 
     # Slots reused by the same and by another query
     case.add(1, FAN, 0, 64, 64, 6, key=0x0000_FA00)
     case.add(1, ALIAS, 9, 32, 32, 5, key=0x0000_A11B)
-    case.add(1, CLIQUE[2], 18, 8, 8, 20)
+    case.add(1, CLIQUE[2], 3, 8, 8, 128)
+    case.add(1, EMPTY, 11, 4, 4, 64)
+    case.add(1, CLIQUE[2], 18, 8, 8, 128)
+    case.add(1, EMPTY, 31, 4, 4, 64)
     case.add(1, case.node(graphs), 27, 32, 16, 4)
+    case.add(1, ZERO_TAG, 5, 32, 32, 3, key=0x0000_2E81)
+    case.add(1, ZERO_TAG, 13, 32, 32, 3, key=0x0000_2E80)
     return case
 
 
@@ -254,6 +369,10 @@ def bist_case(graphs):
     case.add(1, case.node(graphs), 3, 16, 8, 2)
     for slot, entry in zip((1, 9, 17, 25), entries):
         case.add(2, entry, slot, 16, 8, 3)
+
+    # After a second BIST run
+    for slot, entry in zip((2, 10, 18, 26), entries):
+        case.add(3, entry, slot, 16, 8, 3)
     return case
 
 
@@ -308,16 +427,20 @@ def graph_lines(graphs):
 
 
 def case_lines(case, graphs):
+    # The testbench holds CASE_RECORDS records, and $readmemh must not run past them
+    assert len(case.records) <= CASE_RECORDS, case.name
     lines = [HEADER, hex_word(len(case.records))]
     for phase, graph, key, command, expect_busy in case.records:
         if expect_busy:
             result = busy_result(command.slot)
         else:
             result = search(command, key, graphs[graph])
+        id_sum, id_count, zero_tags = result.request_summary()
         words = [command.word(),
                  (graph & 0xFF) << 56 | (phase & 0xFFFF) << 32 | key,
                  result.header(),
-                 result.marking_passes << 32 | result.batches]
+                 result.marking_passes << 32 | result.batches,
+                 zero_tags << 48 | id_count << 32 | id_sum]
         words += result.beats()
         words += [0] * (RECORD_WORDS - len(words))
         lines.append(f"// {case.name} phase {phase} slot {command.slot}"

@@ -72,9 +72,14 @@ class Graph:
 
 # Visited filter
 
+def raw_tag(node):
+    folded = (node & 0x3F_FFFF) ^ (node >> 22)
+    return (folded >> 6) & 0xFFFF
+
+
 def filter_hash(node):
     folded = (node & 0x3F_FFFF) ^ (node >> 22)
-    tag = (folded >> 6) & 0xFFFF
+    tag = raw_tag(node)
     if tag == 0:
         tag = 1
     index = (folded & 0x3F) ^ ((folded >> 16) & 0x3F)
@@ -155,6 +160,7 @@ class Result:
     entries: list = field(default_factory=list)
     batches: int = 0
     marking_passes: int = 0
+    requested: list = field(default_factory=list)
 
     def header(self):
         return (len(self.entries) | (self.hops & 0xFF) << 8
@@ -162,6 +168,17 @@ class Result:
 
     def beats(self):
         return [node | dist << 32 for dist, node in self.entries]
+
+    def request_summary(self):
+        """Return the ID sum, ID count and zero-tag count of the requests."""
+        total = 0
+        zero_tags = 0
+        for batch in self.requested:
+            for lane, node in enumerate(batch):
+                total = (total + mix((node + lane) & MASK32)) & MASK32
+                zero_tags += raw_tag(node) == 0
+        count = sum(len(batch) for batch in self.requested)
+        return total, count, zero_tags
 
 
 def busy_result(slot):
@@ -179,7 +196,7 @@ def search(command, key, graph):
     # Start from the entry node
     visited.visit(command.entry)
     queue.merge([(distance(key, command.entry), command.entry)])
-    batches = 1
+    requested = [[command.entry]]
     marking_passes = 0
     hops = 0
 
@@ -194,16 +211,18 @@ def search(command, key, graph):
 
         if graph.is_error(node):
             return Result(STATUS_AXI_ERROR, command.slot, hops, [],
-                          batches, marking_passes)
+                          len(requested), marking_passes, requested)
 
         unvisited = [neighbor for neighbor in graph.neighbors(node)
                      if neighbor != NO_NODE and visited.visit(neighbor)]
         if not unvisited:
             marking_passes += 1
             continue
-        batches += (len(unvisited) + BATCH_SIZE - 1) // BATCH_SIZE
+        requested += [unvisited[first:first + BATCH_SIZE]
+                      for first in range(0, len(unvisited), BATCH_SIZE)]
         queue.merge([(distance(key, neighbor), neighbor) for neighbor in unvisited])
 
     count = min(command.count, len(queue.entries))
     entries = [(dist, node) for dist, node, _ in queue.entries[:count]]
-    return Result(STATUS_OK, command.slot, hops, entries, batches, marking_passes)
+    return Result(STATUS_OK, command.slot, hops, entries, len(requested), marking_passes,
+                  requested)

@@ -9,7 +9,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import gen_cases  # noqa: E402
 from mazurka_model import (NO_NODE, STATUS_AXI_ERROR, STATUS_BAD, STATUS_OK,  # noqa: E402
                            Command, Graph, Queue, VisitedFilter, distance,
-                           filter_hash, mix, search)
+                           filter_hash, mix, raw_tag, search)
 
 
 class HashTest(unittest.TestCase):
@@ -127,6 +127,31 @@ class SearchTest(unittest.TestCase):
         nodes = [node for _, node in result.entries]
         self.assertIn(5, nodes)
         self.assertNotIn(69, nodes)
+
+    def test_zero_tags_are_sent_and_their_aliases_dropped(self):
+        neighbors = self.graphs[0].neighbors(gen_cases.ZERO_TAG)
+        zero = [node for node in neighbors if raw_tag(node) == 0]
+        self.assertEqual(len(set(zero)), 16)
+        aliases = [node for node in neighbors if raw_tag(node) == 1]
+        self.assertEqual([filter_hash(node) for node in aliases],
+                         [filter_hash(node) for node in zero[:2]])
+        result = self.run_query(gen_cases.ZERO_TAG, hop_limit=1, length=32, count=32)
+        sent = [node for batch in result.requested for node in batch]
+        self.assertTrue(all(node in sent for node in zero))
+        self.assertFalse(any(node in sent for node in aliases))
+        self.assertEqual(result.request_summary()[2], 16)
+
+    def test_request_summary_weights_lanes(self):
+        result = self.run_query(1234, hop_limit=0)
+        self.assertEqual(result.request_summary(), (mix(1234), 1, 0))
+        result = self.run_query(gen_cases.FAN, hop_limit=1, length=64, count=64)
+        total, count, _ = result.request_summary()
+        self.assertEqual(count, 33)
+        fan = gen_cases.fan_neighbors()
+        expected = mix(gen_cases.FAN)
+        for position, node in enumerate(fan):
+            expected = (expected + mix(node + position % 8)) & 0xFFFF_FFFF
+        self.assertEqual(total, expected)
 
     def test_graphs_differ(self):
         self.assertNotEqual(self.graphs[0].neighbors(77), self.graphs[1].neighbors(77))

@@ -82,6 +82,15 @@ module mazurka_tb;
     cycle <= cycle + 1;
   end
 
+  // Cycles in which a return waits for dret_ready
+  longint unsigned return_stalls = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dret_valid && !dret_ready) begin
+      return_stalls++;
+    end
+  end
+
   // Design and agents
   mazurka dut (
     .clk(clk),
@@ -240,6 +249,31 @@ module mazurka_tb;
     return int'(word[63:32]);
   endfunction
 
+  function automatic int record_count(int record);
+    logic [63:0] word;
+    word = record_word(record, 0);
+    return int'(word[50:44]);
+  endfunction
+
+  // Sum, number and zero-tag number of the IDs that the query requests
+  function automatic logic [31:0] record_id_sum(int record);
+    logic [63:0] word;
+    word = record_word(record, 4);
+    return word[31:0];
+  endfunction
+
+  function automatic int record_id_count(int record);
+    logic [63:0] word;
+    word = record_word(record, 4);
+    return int'(word[47:32]);
+  endfunction
+
+  function automatic int record_zero_tags(int record);
+    logic [63:0] word;
+    word = record_word(record, 4);
+    return int'(word[63:48]);
+  endfunction
+
   task automatic load_case(string name);
     string path;
     path = {"tests/cases/", name, ".hex"};
@@ -290,6 +324,26 @@ module mazurka_tb;
     core_reset = 1'b0;
   end
 
+  // Watch qcmd_ready while a test expects it low, and after a BIST start
+  bit ready_low_expected = 1'b0;
+  string ready_low_reason = "";
+  int ready_low_cycles = 0;
+  bit bist_ready_watch = 1'b0;
+  longint unsigned bist_ready_cycle = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && ready_low_expected) begin
+      ready_low_cycles++;
+      if (qcmd_ready !== 1'b0) begin
+        fail($sformatf("qcmd_ready high with %s", ready_low_reason));
+      end
+    end
+    if (rst_n && bist_ready_watch && qcmd_ready === 1'b1) begin
+      bist_ready_watch = 1'b0;
+      bist_ready_cycle = cycle;
+    end
+  end
+
   // Send one command, and classify it when it is taken
   bit command_taken = 1'b0;
 
@@ -329,6 +383,9 @@ module mazurka_tb;
       slot_key[slot] = record_key(record);
       slot_entry[slot] = record_entry(record);
       slot_batches[slot] = 0;
+      slot_id_sum[slot] = '0;
+      slot_id_count[slot] = 0;
+      slot_zero_tags[slot] = 0;
       active_queries++;
       if (test_name == "workload" && active_queries == 32) begin
         window_open = 1'b1;
@@ -347,18 +404,37 @@ module mazurka_tb;
   int result_slot = 0;
   int result_beat = 0;
   int result_beats = 0;
+  longint unsigned drain_returns = 0;
+  int drain_overlaps [$];
 
   always @(negedge rst_n) begin
     result_beats = 0;
     result_record = -1;
   end
 
-  task automatic finish_query(int slot);
+  int zero_tags_checked = 0;
+
+  task automatic finish_query(int slot, int beats);
     int record;
     record = running[slot];
     if (slot_batches[slot] != record_batches(record)) begin
       fail($sformatf("slot %0d sent %0d batches, the model %0d", slot, slot_batches[slot],
                      record_batches(record)));
+    end
+    if (slot_id_count[slot] != record_id_count(record) || slot_id_sum[slot] !== record_id_sum(record)
+        || slot_zero_tags[slot] != record_zero_tags(record)) begin
+      fail($sformatf("slot %0d requested %0d IDs (sum %h, %0d with tag 0), the model %0d (sum %h, %0d with tag 0)",
+                     slot, slot_id_count[slot], slot_id_sum[slot], slot_zero_tags[slot], record_id_count(record),
+                     record_id_sum(record), record_zero_tags(record)));
+    end
+    zero_tags_checked += slot_zero_tags[slot];
+    if (test_name == "errors" && record_phase(record) == 3) begin
+      note($sformatf("S4 short result: slot %0d K %0d, header n %0d, %0d entry beats, status %0d", slot,
+                     record_count(record), record_word(record, 2) & 64'h7F, beats, record_status(record)));
+    end
+    if (test_name == "filter") begin
+      note($sformatf("S2 filter: slot %0d requested %0d IDs, %0d of them with hashed tag 0",
+                     slot, slot_id_count[slot], slot_zero_tags[slot]));
     end
     marking_total += record_marking(record);
     running[slot] = -1;
@@ -369,6 +445,8 @@ module mazurka_tb;
   endtask
 
   always @(posedge clk) begin
+    bit nothing_due;
+    nothing_due = result_beats == 0 && active_queries == 0 && pending_total() == 0;
     if (rst_n && qres_valid && qres_ready) begin
       if (result_beats == 0) begin
         result_slot = int'(qres_data[20:16]);
@@ -399,8 +477,16 @@ module mazurka_tb;
             end else begin
               result_beats = int'(qres_data[6:0]);
               result_beat = 0;
+
+              // Check n against K of the command, apart from the model
+              if (result_beats > record_count(result_record)
+                  || (qres_data[63:60] != STATUS_OK && result_beats != 0)) begin
+                fail($sformatf("slot %0d header %h gives n %0d for K %0d", result_slot, qres_data,
+                               result_beats, record_count(result_record)));
+              end
+              drain_returns = slice_returns[result_slot / 8];
               if (result_beats == 0) begin
-                finish_query(result_slot);
+                finish_query(result_slot, 0);
               end
             end
           end
@@ -409,16 +495,24 @@ module mazurka_tb;
           end
         endcase
       end else begin
-        if (result_record >= 0 && qres_data !== record_word(result_record, 4 + result_beat)) begin
+        if (result_record >= 0 && qres_data !== record_word(result_record, 5 + result_beat)) begin
           fail($sformatf("slot %0d entry %0d is %h, model %h", result_slot, result_beat, qres_data,
-                         record_word(result_record, 4 + result_beat)));
+                         record_word(result_record, 5 + result_beat)));
         end
         result_beat++;
         result_beats--;
         if (result_beats == 0 && result_record >= 0) begin
-          finish_query(result_slot);
+          if (result_beat == 64) begin
+            drain_overlaps.push_back(int'(slice_returns[result_slot / 8] - drain_returns));
+          end
+          finish_query(result_slot, result_beat);
         end
       end
+    end
+
+    // Nothing may leave while no result is due
+    if (rst_n && qres_valid === 1'b1 && nothing_due) begin
+      fail($sformatf("qres_valid with no result due, data %h", qres_data));
     end
     qres_ready <= !qres_hold && chance(qres_ready_percent);
   end
@@ -545,8 +639,26 @@ module mazurka_tb;
     #2.9;
     csr_rst_n = 1'b1;
     csr_expect(REG_ID, ID_VALUE);
+    wait_core_ready();
+    check_reset_values();
     configure();
     note("design out of reset, base and run enable set");
+  endtask
+
+  // Every clk-domain register at its reset value
+  task automatic check_reset_values();
+    csr_expect(REG_CTRL, 32'd0);
+    csr_expect(REG_STATUS, 32'd0, 32'h3D);
+    csr_expect(REG_BASE_LO, 32'd0);
+    csr_expect(REG_BASE_HI, 32'd0);
+    csr_expect(REG_BIST_FAIL, 32'd0);
+    csr_expect(REG_DISTANCES, 32'd0);
+    csr_expect(REG_MERGES, 32'd0);
+    csr_expect(REG_HITS, 32'd0);
+    csr_expect(REG_MISSES, 32'd0);
+    csr_expect(REG_DROPPED, 32'd0);
+    csr_expect(REG_AXI_ERRORS, 32'd0);
+    csr_expect(REG_MERGE_MAX, 32'd0);
   endtask
 
   // Run every command of a phase and wait for the results
@@ -654,6 +766,21 @@ module mazurka_tb;
     if (merge_max > 40) begin
       fail($sformatf("MERGE_MAX %0d is above the 40 cycles a merge may take", merge_max));
     end
+    begin
+      int overlapped;
+      string counts;
+      overlapped = 0;
+      counts = "";
+      foreach (drain_overlaps[position]) begin
+        overlapped += drain_overlaps[position] > 0;
+        counts = {counts, $sformatf(" %0d", drain_overlaps[position])};
+      end
+      note($sformatf("R2 drain: %0d results of 64 entries, %0d of them sent while their slice took returns (returns:%s)",
+                     drain_overlaps.size(), overlapped, counts));
+      if (overlapped == 0) begin
+        fail("no result of 64 entries was drained while its slice took returns for other queries");
+      end
+    end
     $display("FIGURE peak_start_ns %0.1f", real'(peak_start) * period_ns);
     $display("FIGURE peak_end_ns %0.1f", real'(peak_end) * period_ns);
     note($sformatf("busiest window holds %0d distances in %0d cycles", peak_count, peak_end - peak_start));
@@ -723,6 +850,10 @@ module mazurka_tb;
       end
     end
     csr_expect(REG_BASE_LO, 32'd0);
+    csr_expect(REG_MERGES, 32'd0);
+    csr_expect(REG_HITS, 32'd0);
+    csr_expect(REG_MISSES, 32'd0);
+    csr_expect(REG_MERGE_MAX, 32'd0);
     repeat (50) @(posedge clk);
     if (command_taken) begin
       fail("command taken with run enable off after the core reset");
@@ -753,6 +884,7 @@ module mazurka_tb;
     configure();
     begin
       logic [31:0] first;
+      logic [31:0] hits_before;
       first = record_entry(records - 1);
       value = 32'(node_reads[first]);
       run_phase(5);
@@ -760,10 +892,12 @@ module mazurka_tb;
         fail($sformatf("node %h was read %0d times after the reset, expected one miss", first,
                        node_reads[first] - int'(value)));
       end
+      csr_read(REG_HITS, hits_before);
       run_phase(6);
       if (node_reads[first] != int'(value) + 1) begin
         fail($sformatf("node %h was read again instead of a hit on its line", first));
       end
+      csr_expect(REG_HITS, hits_before + 1);
     end
     check_counters();
   endtask
@@ -772,6 +906,8 @@ module mazurka_tb;
   task automatic test_register_reset();
     logic [31:0] value;
     bit done;
+    longint unsigned reads_after_reset;
+    string access_kind [2] = '{"read", "write"};
     power_up();
     fork
       send_phase(0);
@@ -779,7 +915,8 @@ module mazurka_tb;
     repeat (800) @(posedge clk);
 
     for (int round = 0; round < 2; round++) begin
-      note($sformatf("register-port reset during a %s", round == 0 ? "read" : "write"));
+      note($sformatf("S3 register-port reset during a %s, %0d queries active, base %h", access_kind[round],
+                     active_queries, base_in_use));
       fork
         begin
           if (round == 0) begin
@@ -809,12 +946,21 @@ module mazurka_tb;
       csr_expect(REG_BASE_HI, {16'd0, GRAPH_BASE[0][47:32]});
       csr_expect(REG_ID, ID_VALUE);
       csr_expect(REG_CORE, 32'd0);
+      if (round == 0) begin
+        reads_after_reset = reads_issued;
+      end
       repeat (400) @(posedge clk);
     end
     if (active_queries == 0) begin
       fail("no query was active across the register-port resets");
     end
     wait_idle();
+    if (reads_issued == reads_after_reset) begin
+      fail("no read after the register-port resets, so the base was not used");
+    end else begin
+      note($sformatf("S3 register-port reset: run enable and base kept, %0d reads at the base after it, results checked",
+                     reads_issued - reads_after_reset));
+    end
     run_phase(1);
     check_counters();
   endtask
@@ -885,6 +1031,7 @@ module mazurka_tb;
 
   // Back-pressure on every port, then returns crowded onto one slice
   task automatic test_backpressure();
+    longint unsigned stalls_before;
     read_latency_max = 300;
     array_latency_max = 200;
     arready_percent = 30;
@@ -896,7 +1043,8 @@ module mazurka_tb;
     power_up();
     run_phase(0);
 
-    note("returns crowded onto slice 0");
+    note("R4 crowding: returns held and released in bursts onto slice 0");
+    stalls_before = return_stalls;
     read_latency_max = 60;
     array_latency_max = 40;
     arready_percent = 100;
@@ -921,6 +1069,12 @@ module mazurka_tb;
     join_any
     hold_returns = 1'b0;
     wait_idle();
+    if (return_stalls == stalls_before) begin
+      fail("returns crowded onto slice 0 never found dret_ready low");
+    end else begin
+      note($sformatf("R4 crowding: returns waited %0d cycles for dret_ready, results checked",
+                     return_stalls - stalls_before));
+    end
     check_counters();
   endtask
 
@@ -929,21 +1083,41 @@ module mazurka_tb;
     logic [31:0] node;
     logic [31:0] value;
     int reads_before;
+    longint unsigned reads_before_release;
     power_up();
     note("conflicts: nodes of one cache index from six queries");
     run_phase(0);
 
-    note("coalescing: one node for five queries on four slices");
-    read_latency_max = 400;
-    command_gap_max = 0;
-    run_phase(1);
+    // Hold the read of the shared node until all five queries wait on its line
     for (int record = 0; record < records; record++) begin
       if (record_phase(record) == 1) begin
         node = record_entry(record);
       end
     end
-    note($sformatf("shared node %h was read %0d times", node, node_reads[node]));
-    read_latency_max = 100;
+    note($sformatf("S5 coalescing: node %h for slots 2 and 3 of slice 0 and one slot each of slices 1 to 3", node));
+    reads_before = node_reads.exists(node) ? node_reads[node] : 0;
+    hold_read_node = node;
+    hold_read_reached = 1'b0;
+    hold_read_enable = 1'b1;
+    command_gap_max = 0;
+    begin
+      int taken_before;
+      taken_before = accepted_count;
+      fork
+        send_phase(1);
+      join_none
+      wait (hold_read_reached && accepted_count == taken_before + 5);
+    end
+    repeat (400) @(posedge clk);
+    note("S5 coalescing: five queries accepted, read held 400 cycles, released");
+    hold_read_enable = 1'b0;
+    wait_idle();
+    if (node_reads[node] != reads_before + 1) begin
+      fail($sformatf("shared node %h was read %0d times, expected one read for five queries", node,
+                     node_reads[node] - reads_before));
+    end else begin
+      note("S5 coalescing: one read, five results checked against the model");
+    end
 
     for (int record = 0; record < records; record++) begin
       if (record_phase(record) == 2) begin
@@ -951,13 +1125,16 @@ module mazurka_tb;
       end
     end
     reads_before = node_reads.exists(node) ? node_reads[node] : 0;
+    note($sformatf("S1 base rewrite: node %h on the first graph", node));
     run_phase(2);
-    note("base change to the second graph");
+    note("S1 base rewrite: base moved to the second graph, same node and key");
     set_graph(1);
     run_phase(3);
 
-    note("back to the first graph, and a base write refused while a query is active");
+    // Returns are held so that the query is still active when the base writes arrive
+    note("S1 base rewrite: back to the first graph, then base writes while a query is active");
     set_graph(0);
+    hold_returns = 1'b1;
     for (int record = 0; record < records; record++) begin
       if (record_phase(record) == 4) begin
         automatic int chosen = record;
@@ -968,22 +1145,34 @@ module mazurka_tb;
     end
     wait (active_queries > 0);
     csr_write_register(REG_BASE_LO, {GRAPH_BASE[1][31:7], 7'd0});
-    csr_read(REG_STATUS, value);
-    if (value[4] !== 1'b1 && active_queries > 0) begin
-      fail($sformatf("STATUS %h does not show the refused base write", value));
-    end
+    csr_expect(REG_STATUS, 32'h11, 32'h11);
     csr_expect(REG_BASE_LO, {GRAPH_BASE[0][31:7], 7'd0});
+    csr_write_register(REG_CTRL, 32'd1);
+    csr_expect(REG_STATUS, 32'h01, 32'h31);
+    csr_write_register(REG_BASE_HI, {16'd0, GRAPH_BASE[1][47:32]});
+    csr_expect(REG_STATUS, 32'h11, 32'h11);
+    csr_expect(REG_BASE_HI, {16'd0, GRAPH_BASE[0][47:32]});
+    reads_before_release = reads_issued;
+    hold_returns = 1'b0;
     wait_idle();
+    if (reads_issued == reads_before_release) begin
+      fail("no read after the refused base writes, so the base they left was not used");
+    end else begin
+      note($sformatf("S1 base rewrite: both refused writes set STATUS bit 4, %0d reads after them used the old base",
+                     reads_issued - reads_before_release));
+    end
     csr_write_register(REG_CTRL, 32'd1);
     csr_expect(REG_STATUS, 32'd0, 32'h30);
 
-    note("graph changed in memory under the same base, then the base written again");
+    note("S1 base rewrite: graph changed in memory under the same base, then the same base written again");
     graph_in_use = 1;
     csr_write_register(REG_BASE_LO, {GRAPH_BASE[0][31:7], 7'd0});
     run_phase(5);
     if (node_reads[node] != reads_before + 4) begin
       fail($sformatf("node %h was read %0d times under four base writes, expected 4", node,
                      node_reads[node] - reads_before));
+    end else begin
+      note($sformatf("S1 base rewrite: node %h read once after each of four taken base writes", node));
     end
     check_counters();
   endtask
@@ -991,10 +1180,15 @@ module mazurka_tb;
   // Filter collisions, aliases, dead ends and reused slots
   task automatic test_filter();
     power_up();
-    note("32 new IDs in one filter set, aliases, a clique, a dead end, hop limit 0");
+    note("32 new IDs in one filter set, aliases, a clique, a dead end, hop limit 0, IDs with hashed tag 0");
     run_phase(0);
-    note("the same slots reused");
+    note("S2 filter: slots 0, 9, 13, 18 and 27 reused, 0 and 13 by the same query, 5 by another query");
     run_phase(1);
+    if (zero_tags_checked < 48) begin
+      fail($sformatf("only %0d requested IDs with hashed tag 0 were checked, expected at least 48", zero_tags_checked));
+    end else begin
+      note($sformatf("S2 filter: %0d requested IDs with hashed tag 0 checked against the model", zero_tags_checked));
+    end
     check_counters();
   endtask
 
@@ -1042,31 +1236,47 @@ module mazurka_tb;
     end
     wait_idle();
 
-    note("results shorter than K, with a stray return");
+    // One query at a time, so that a beat after the last one finds no result due
+    note("S4 short result: results shorter than K and an error result, one at a time, with a stray return");
     fork
-      send_phase(3);
       begin
         repeat (100) @(posedge clk);
         send_bogus_return = 1'b1;
       end
-    join
-    wait_idle();
+    join_none
+    for (int record = 0; record < records; record++) begin
+      if (record_phase(record) == 3) begin
+        send_command(record);
+        wait_idle();
+        repeat (64) @(posedge clk);
+      end
+    end
 
-    note("run enable off while queries run");
+    note("S6 run enable: off while eight queries run, with a command held");
     send_phase(4);
     repeat (100) @(posedge clk);
-    csr_write_register(REG_CTRL, 32'd0);
-    csr_read(REG_STATUS, value);
-    if (active_queries > 0 && value[0] !== 1'b1) begin
-      fail($sformatf("STATUS %h shows no active query", value));
-    end
-    fork
-      send_phase(5);
-    join_none
-    wait_idle();
-    repeat (200) @(posedge clk);
-    if (command_taken) begin
-      fail("command taken with run enable off");
+    begin
+      int running_at_off;
+      csr_write_register(REG_CTRL, 32'd0);
+      running_at_off = active_queries;
+      ready_low_reason = "run enable off";
+      ready_low_cycles = 0;
+      ready_low_expected = 1'b1;
+      csr_read(REG_STATUS, value);
+      if (running_at_off == 0 || value[0] !== 1'b1) begin
+        fail($sformatf("STATUS %h with %0d queries running when run enable went off", value, running_at_off));
+      end
+      fork
+        send_phase(5);
+      join_none
+      wait_idle();
+      repeat (200) @(posedge clk);
+      if (command_taken) begin
+        fail("command taken with run enable off");
+      end
+      ready_low_expected = 1'b0;
+      note($sformatf("S6 run enable: %0d running queries finished, qcmd_ready low for %0d cycles, held command waited",
+                     running_at_off, ready_low_cycles));
     end
     csr_write_register(REG_CTRL, 32'd1);
     wait (command_taken);
@@ -1091,12 +1301,26 @@ module mazurka_tb;
     logic [31:0] expected_fail;
     longint unsigned busy_read_cycle;
     bit tag_fault;
-    int polls;
     tag_fault = $test$plusargs("tag_fault");
     expected_fail = tag_fault ? 32'h0010_0000 : 32'd0;
     power_up();
+
+    // Returns are held so that the queries are still active at the BIST start
     if (!tag_fault) begin
-      run_phase(0);
+      note("S6 BIST: start refused while queries are active with run enable off");
+      hold_returns = 1'b1;
+      fork
+        send_phase(0);
+      join_none
+      wait (active_queries == 4);
+      csr_write_register(REG_CTRL, 32'd0);
+      csr_write_register(REG_CTRL, 32'd2);
+      csr_expect(REG_STATUS, 32'h21, 32'h2D);
+      hold_returns = 1'b0;
+      csr_write_register(REG_CTRL, 32'd1);
+      wait_idle();
+      csr_expect(REG_STATUS, 32'h00, 32'h2D);
+      note("S6 BIST: refused start left the four queries running, and their results were checked");
     end
 
     note("BIST start with run enable on is refused");
@@ -1106,6 +1330,8 @@ module mazurka_tb;
     csr_expect(REG_STATUS, 32'h00, 32'h30);
 
     note("BIST run");
+    bist_ready_cycle = 0;
+    bist_ready_watch = 1'b1;
     csr_write_register(REG_CTRL, 32'd2);
     csr_expect(REG_CTRL, 32'd0);
     csr_read(REG_STATUS, value);
@@ -1120,6 +1346,41 @@ module mazurka_tb;
       join_none
     end
 
+    wait_bist_done(busy_read_cycle);
+    csr_expect(REG_BIST_FAIL, expected_fail);
+
+    if (!tag_fault) begin
+      wait (command_taken);
+      if (accept_cycle[$] < busy_read_cycle) begin
+        fail($sformatf("command taken in cycle %0d, while BIST or clearing ran in cycle %0d",
+                       accept_cycle[$], busy_read_cycle));
+      end
+      if (bist_ready_cycle <= busy_read_cycle) begin
+        fail($sformatf("qcmd_ready high in cycle %0d, while BIST or clearing ran in cycle %0d",
+                       bist_ready_cycle, busy_read_cycle));
+      end else begin
+        note($sformatf("S6 BIST: qcmd_ready low from the start until cycle %0d, after the last busy STATUS read in cycle %0d; held command taken in cycle %0d",
+                       bist_ready_cycle, busy_read_cycle, accept_cycle[$]));
+      end
+      wait_idle();
+      note("queries after BIST on the nodes cached before it");
+      run_phase(2);
+
+      // A second run must start its march from the first element again
+      note("second BIST run, after traffic has filled the memories");
+      csr_write_register(REG_CTRL, 32'd0);
+      csr_write_register(REG_CTRL, 32'd2);
+      wait_bist_done(busy_read_cycle);
+      csr_expect(REG_BIST_FAIL, 32'd0);
+      csr_write_register(REG_CTRL, 32'd1);
+      run_phase(3);
+      check_counters();
+    end
+  endtask
+
+  task automatic wait_bist_done(inout longint unsigned busy_read_cycle);
+    logic [31:0] value;
+    int polls;
     polls = 0;
     do begin
       csr_start_cycle = cycle;
@@ -1133,19 +1394,6 @@ module mazurka_tb;
       fail($sformatf("BIST not done, STATUS %h", value));
     end
     note($sformatf("BIST done after %0d status reads", polls));
-    csr_expect(REG_BIST_FAIL, expected_fail);
-
-    if (!tag_fault) begin
-      wait (command_taken);
-      if (accept_cycle[$] < busy_read_cycle) begin
-        fail($sformatf("command taken in cycle %0d, while BIST or clearing ran in cycle %0d",
-                       accept_cycle[$], busy_read_cycle));
-      end
-      wait_idle();
-      note("queries after BIST on the nodes cached before it");
-      run_phase(2);
-      check_counters();
-    end
   endtask
 
   // Random traffic with moderate back-pressure

@@ -76,6 +76,15 @@ module mz_tb_array
                      slot_entry[slot]));
     end
 
+    // Sum the requested IDs for the comparison with the model
+    for (int lane = 0; lane < 8; lane++) begin
+      if (dreq_ids[32*lane +: 32] != NO_NODE) begin
+        slot_id_sum[slot] += mix(dreq_ids[32*lane +: 32] + 32'(lane));
+        slot_id_count[slot]++;
+        slot_zero_tags[slot] += raw_tag(dreq_ids[32*lane +: 32]) == 16'd0;
+      end
+    end
+
     batch.tag = dreq_tag;
     batch.ids = dreq_ids;
     batch.due = cycle + $urandom_range(array_latency_max, 1);
@@ -162,6 +171,7 @@ module mz_tb_array
           bogus_returns++;
         end else begin
           outstanding[batches[active].tag] = 1'b0;
+          slice_returns[batches[active].tag[5:4]]++;
           useful_distances += useful_lanes(batches[active].ids);
           returns_for_queries++;
           if (window_open) begin

@@ -88,6 +88,9 @@ module mz_tb_memory
       end
     end
 
+    if (hold_read_enable && read.node == hold_read_node) begin
+      hold_read_reached = 1'b1;
+    end
     reads.push_back(read);
     reads_issued++;
     if (node_reads.exists(read.node)) begin
@@ -104,7 +107,8 @@ module mz_tb_memory
     foreach (reads[position]) begin
       if (!id_seen[reads[position].id]) begin
         id_seen[reads[position].id] = 1'b1;
-        if (reads[position].due <= cycle && !reads[position].held) begin
+        if (reads[position].due <= cycle && !reads[position].held
+            && !(hold_read_enable && reads[position].node == hold_read_node && reads[position].beat == 0)) begin
           ready.push_back(position);
         end
       end

@@ -63,7 +63,7 @@ module mz_tb_monitor
       reset_edges++;
       started = 1'b1;
 
-      // Ready and valid low from the third edge of the reset on
+      // Ready and valid go low at the third edge of the reset, so they are sampled low from the fourth
       if (reset_fell && reset_edges >= 4) begin
         if (qcmd_ready !== 1'b0 || qres_valid !== 1'b0 || dreq_valid !== 1'b0 || dret_ready !== 1'b0
             || arvalid !== 1'b0 || rready !== 1'b0) begin

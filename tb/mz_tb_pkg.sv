@@ -5,7 +5,7 @@
 package mz_tb_pkg;
 
   localparam logic [31:0] NO_NODE = 32'hFFFF_FFFF;
-  localparam int RECORD_WORDS = 68;
+  localparam int RECORD_WORDS = 69;
   localparam int CASE_RECORDS = 128;
   localparam int CASE_WORDS = 1 + CASE_RECORDS * RECORD_WORDS;
   localparam int GRAPH_WORDS = 16384;
@@ -50,6 +50,13 @@ package mz_tb_pkg;
 
   function automatic logic [31:0] distance(logic [31:0] key, logic [31:0] node);
     return mix(mix(node) ^ key) & 32'h7FFF_FFFF;
+  endfunction
+
+  // Visited-filter tag before a tag of 0 is replaced by 1
+  function automatic logic [15:0] raw_tag(logic [31:0] node);
+    logic [21:0] folded;
+    folded = node[21:0] ^ {12'd0, node[31:22]};
+    return folded[21:6];
   endfunction
 
   // Graph parameters and fixed nodes, loaded from the generated image
@@ -154,6 +161,9 @@ package mz_tb_pkg;
   logic [31:0] slot_key [32] = '{default: '0};
   logic [31:0] slot_entry [32] = '{default: '0};
   int slot_batches [32] = '{default: 0};
+  logic [31:0] slot_id_sum [32] = '{default: '0};
+  int slot_id_count [32] = '{default: 0};
+  int slot_zero_tags [32] = '{default: 0};
 
   // Counts since the last core reset
   longint unsigned distance_transfers = 0;
@@ -163,6 +173,7 @@ package mz_tb_pkg;
   longint unsigned bogus_returns = 0;
   longint unsigned returns_for_queries = 0;
   int active_queries = 0;
+  longint unsigned slice_returns [4] = '{default: 0};
 
   // Agent settings, changed by the tests
   int read_latency_max = 100;
@@ -180,6 +191,9 @@ package mz_tb_pkg;
   bit hold_fill_enable = 1'b0;
   logic [31:0] hold_fill_node = '0;
   bit hold_fill_reached = 1'b0;
+  bit hold_read_enable = 1'b0;
+  logic [31:0] hold_read_node = '0;
+  bit hold_read_reached = 1'b0;
 
   // Throughput window of the workload
   bit window_open = 1'b0;
