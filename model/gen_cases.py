@@ -30,7 +30,18 @@ HUB = 0x0000_4B2A
 CONFLICT = [0x0AA0_002A + 0x80 * way for way in range(8)]
 ZERO_TAG = 0x0020_0000
 TIE = 0x00D1_0000
+DEEP_TIE = 0x00D2_0000
 TIE_KEY = 0x0000_71E0
+
+# Pairs of IDs that differ only in bits 7:0 and have one distance under
+# TIE_KEY, from a search over 2^19 values of bits 31:8. build_graphs checks
+# every tie.
+DEEP_TIES = [(0x2A1D_F01D, 0x2A1D_F03D), (0x2ACA_3348, 0x2ACA_339E),
+             (0x2C86_3941, 0x2C86_395F), (0x2CA5_AE19, 0x2CA5_AEFF),
+             (0x2CE0_827B, 0x2CE0_82AB), (0x2DBA_B600, 0x2DBA_B636),
+             (0x2E0E_62A2, 0x2E0E_62EA), (0x2E12_E660, 0x2E12_E6B6),
+             (0x2F6F_D2EF, 0x2F6F_D2F6), (0x30A4_5926, 0x30A4_59F0),
+             (0x3161_6D3C, 0x3161_6D8D), (0x31B6_7434, 0x31B6_74E2)]
 FILL_FIRST = 0x0F00_0033
 FILL_SECOND = 0x0F00_00B3
 
@@ -147,6 +158,44 @@ def tied_neighbors(random_set):
     return neighbors
 
 
+def deep_tie_neighbors(random_set):
+    """Return the deep ties, each smaller ID x in the later lane, so that the
+    sorter must move it ahead on bits 7:0 alone. The pairs of batches 0 and 1
+    meet in the second layer of the sorter, beside fillers that sort behind
+    them in batch 0 and ahead of them in batch 1. Batch 2 holds its pairs side
+    by side and batch 3 four lanes apart."""
+    for x, y in DEEP_TIES:
+        assert x >> 8 == y >> 8 and distance(TIE_KEY, x) == distance(TIE_KEY, y)
+    pairs = sorted(DEEP_TIES, key=lambda pair: distance(TIE_KEY, pair[0]))
+    near = pairs[:2]
+    far = pairs[-2:]
+    rest = pairs[2:-2]
+
+    # Fillers with distances beyond the near pairs and short of the far pairs
+    fillers = []
+    index = 0
+    while len(fillers) < 8:
+        index += 1
+        node = mix(index ^ 0x0F11_0000)
+        dist = distance(TIE_KEY, node)
+        if node in random_set or node == NO_NODE:
+            continue
+        if len(fillers) < 4 and dist > distance(TIE_KEY, near[1][0]):
+            fillers.append(node)
+        elif len(fillers) >= 4 and dist < distance(TIE_KEY, far[0][0]):
+            fillers.append(node)
+
+    neighbors = []
+    for (x, y), (first, second) in zip(near, (fillers[0:2], fillers[2:4])):
+        neighbors += [y, first, x, second]
+    for (x, y), (first, second) in zip(far, (fillers[4:6], fillers[6:8])):
+        neighbors += [first, y, second, x]
+    neighbors += [node for x, y in rest[:4] for node in (y, x)]
+    neighbors += [y for x, y in rest[4:]] + [x for x, y in rest[4:]]
+    assert len(set(neighbors)) == NEIGHBORS
+    return neighbors
+
+
 def build_graphs():
     graphs = [Graph(seed, NODES) for seed in SEEDS]
     base = graphs[0]
@@ -182,13 +231,14 @@ def build_graphs():
     random_set = {base.random_node(index) for index in range(NODES)}
     special[ZERO_TAG] = zero_tag_neighbors(random_set)
     special[TIE] = tied_neighbors(random_set)
+    special[DEEP_TIE] = deep_tie_neighbors(random_set)
 
     # Check that every list is full and no fixed node is also a random node
     assert all(len(neighbors) == NEIGHBORS for neighbors in special.values())
     assert NO_NODE not in random_set
     assert len(random_set) == NODES
     for node in (list(special) + [FILL_FIRST, FILL_SECOND] + list(ALIAS_PAIR)
-                 + special[ZERO_TAG] + special[TIE]):
+                 + special[ZERO_TAG] + special[TIE] + special[DEEP_TIE]):
         assert node not in random_set, hex(node)
     assert FILL_FIRST & 0x7F == FILL_SECOND & 0x7F
     assert len({node & 0x7F for node in CONFLICT}) == 1
@@ -313,6 +363,8 @@ def filter_case(graphs):
     # Pairs of IDs with equal distances, ordered by ID, on every slice
     for slot in (4, 12, 20, 28):
         case.add(0, TIE, slot, 64, 64, 2, key=TIE_KEY)
+    for slot in (6, 14, 22, 30):
+        case.add(0, DEEP_TIE, slot, 64, 64, 2, key=TIE_KEY)
 
     # Slots reused by the same and by another query
     case.add(1, FAN, 0, 64, 64, 6, key=0x0000_FA00)

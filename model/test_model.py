@@ -153,6 +153,16 @@ class SearchTest(unittest.TestCase):
             expected = (expected + mix(node + position % 8)) & 0xFFFF_FFFF
         self.assertEqual(total, expected)
 
+    def test_tied_lists_are_sent_in_lane_order(self):
+        for node in (gen_cases.TIE, gen_cases.DEEP_TIE):
+            neighbors = self.graphs[0].neighbors(node)
+            result = search(Command(node, 4, 64, 64, 1), gen_cases.TIE_KEY, self.graphs[0])
+            self.assertEqual(result.requested[1:], [neighbors[first:first + 8] for first in range(0, 32, 8)])
+            distances = [distance(gen_cases.TIE_KEY, neighbor) for neighbor in neighbors]
+            self.assertGreaterEqual(len(distances) - len(set(distances)), 12)
+            keys = [(dist, node) for dist, node in result.entries]
+            self.assertEqual(keys, sorted(keys))
+
     def test_graphs_differ(self):
         self.assertNotEqual(self.graphs[0].neighbors(77), self.graphs[1].neighbors(77))
 

@@ -775,7 +775,7 @@ module mazurka_tb;
         overlapped += drain_overlaps[position] > 0;
         counts = {counts, $sformatf(" %0d", drain_overlaps[position])};
       end
-      note($sformatf("R2 drain: %0d results of 64 entries, %0d of them sent while their slice took returns (returns:%s)",
+      note($sformatf("R2 drain: %0d results of 64 entries, %0d sent while their slice took returns (returns:%s)",
                      drain_overlaps.size(), overlapped, counts));
       if (overlapped == 0) begin
         fail("no result of 64 entries was drained while its slice took returns for other queries");
@@ -958,7 +958,7 @@ module mazurka_tb;
     if (reads_issued == reads_after_reset) begin
       fail("no read after the register-port resets, so the base was not used");
     end else begin
-      note($sformatf("S3 register-port reset: run enable and base kept, %0d reads at the base after it, results checked",
+      note($sformatf("S3 register-port reset: run enable and base kept, %0d reads at the base after it",
                      reads_issued - reads_after_reset));
     end
     run_phase(1);
@@ -1182,7 +1182,7 @@ module mazurka_tb;
     power_up();
     note("32 new IDs in one filter set, aliases, a clique, a dead end, hop limit 0, IDs with hashed tag 0");
     run_phase(0);
-    note("S2 filter: slots 0, 9, 13, 18 and 27 reused, 0 and 13 by the same query, 5 by another query");
+    note("S2 filter: slots 0, 5, 9, 13, 18 and 27 reused, 0 and 13 by the same query as before");
     run_phase(1);
     if (zero_tags_checked < 48) begin
       fail($sformatf("only %0d requested IDs with hashed tag 0 were checked, expected at least 48", zero_tags_checked));
@@ -1359,8 +1359,9 @@ module mazurka_tb;
         fail($sformatf("qcmd_ready high in cycle %0d, while BIST or clearing ran in cycle %0d",
                        bist_ready_cycle, busy_read_cycle));
       end else begin
-        note($sformatf("S6 BIST: qcmd_ready low from the start until cycle %0d, after the last busy STATUS read in cycle %0d; held command taken in cycle %0d",
-                       bist_ready_cycle, busy_read_cycle, accept_cycle[$]));
+        note($sformatf("S6 BIST: qcmd_ready low until cycle %0d, after the last busy STATUS read in cycle %0d",
+                       bist_ready_cycle, busy_read_cycle));
+        note($sformatf("S6 BIST: held command taken in cycle %0d", accept_cycle[$]));
       end
       wait_idle();
       note("queries after BIST on the nodes cached before it");
