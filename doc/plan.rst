@@ -126,10 +126,17 @@ Result drain           Reads the first K entries of a finished query and sends
 Slice BIST             March test of the four memories of the slice
 =====================  ========================================================
 
-``RETURN_BATCHES`` may be 1 to 4, and its first value is 2. It is chosen
-after the first synthesis, within that range, for the planned slice size and
-only among values at which the sustained workload measures at least 0.8
-distances a cycle.
+``RETURN_BATCHES`` may be 1 to 4. It is chosen after the first synthesis,
+within that range, for the planned slice size and only among values at which
+the sustained workload measures at least 0.8 distances a cycle. It is set to
+1. The slice then has 31,240 cells at first synthesis, against 32,526 at 2,
+and the workload measures 0.811 distances a cycle (runs ``place-6cd2f0a`` and
+``bench-6cd2f0a``). The slice is 20% above its estimate of 26,000 cells and
+the top, at 34,481 cells, is more than twice its estimate of 16,000, so the
+design totals 159,441 cells against the planned 120,000. Most of the excess
+is registers kept under their own names: 8,639 in each slice and 10,277 in
+the top, where the corridor stages and the request tables of the cache hold
+most of them.
 
 Memories
 --------
@@ -299,6 +306,13 @@ routes between the two logic columns. The slice is then 114 um high and
 whole number of strap pitches of the slice grid (113.4 um at 5.4 um), so that
 every placement sees the same grid, and widens the slice to match.
 
+At the first placement the slice needed more width than this estimate, and
+at 113.4 um it came out 170.6 um wide, which made the die so long that the
+5:1 outline needed corridors of 32.7 um. The slice height is therefore 124.2
+um (23 strap pitches: the 84 um macros with rows of about 20 um above and
+below), and the slice is 155.952 x 124.2 um at a starting utilization of
+53.9% (run ``place-6cd2f0a``).
+
 In the frame of an unmirrored slice, the queue banks stand in the west pair
 and the filter banks in the east pair, nearer the pins. The slice routes signals up to M6. Its pins are on M5, in
 the half of its north and south edges nearest the top region. The north edge
@@ -361,6 +375,12 @@ take 4 x 149 + 153 = 749 um. A channel of 10.5 um between ``u_slice0`` and
 ``u_slice1`` and another between ``u_slice2`` and ``u_slice3`` carry power
 and the north-south routes of the top, within the 12 um limit. The die is
 then 770 by 154 um, 5.0 to 1.
+
+With the measured slice of 155.952 x 124.2 um, the floorplan script derives a
+die of 831.6 x 166.32 um (5.0 to 1, 138,312 um2), with corridors of 21.06 um,
+channels of 9.9 um and a top region 187.8 um wide (run ``place-6cd2f0a``).
+The table below keeps the first estimate; the script places every region
+from the slice size and the settings, not from this table.
 
 =========================  ===============  ============
 Region                     x (um)           y (um)
