@@ -6,7 +6,9 @@ it and were given only the statement of work and the plan. Each finding was
 shown with a failing case and checked against the plan and the kit. The plan
 now carries each fix, and the interface specification states what is seen at
 the ports. The last column names the bench run (by its ``+test`` name) or the
-check that is to cover the finding. None of them has been seen to pass yet.
+check that is to cover the finding. Every bench run named there passes at
+both levels (run ``bench-6cd2f0a``). The checks that are not bench runs have
+not all run yet, and the run records say which have.
 
 Plan review
 -----------
@@ -168,9 +170,12 @@ Plan review
 Second review
 -------------
 
-A second review of the specification found six cases. Each is decided in the
-interface specification, and the fix column gives the rule that it now
-states.
+A second review, made by reading the plan and the statement of work with
+nothing run, found six cases. Each held for the plan. Each is decided in the
+interface specification, the fix column gives the rule that it now states,
+and a directed check inside the named run shows it. All of them pass (run
+``bench-6cd2f0a``), and none needed a change to the RTL, which already
+followed the rules.
 
 .. list-table::
    :header-rows: 1
