@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ret_dist[31]"]
+reason = "bit 31 of a returned distance is ignored, as the interface specification says in section Search"
