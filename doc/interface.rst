@@ -457,8 +457,12 @@ Slice boundary
 --------------
 
 Each ``search_slice`` serves eight queries (``query`` = slot bits 2:0). Every
-slice port is registered inside the slice next to its pin, and the top
-registers each one in the corridor beside the slice. The flow control across
+slice port but the neighbor-line inputs is registered inside the slice next to
+its pin. ``line_ids`` goes straight into the registers of the line buffer, each
+beat under its own clock gate, and ``line_valid``, ``line_query`` and
+``line_error`` reach their first registers through the beat count and the
+enables of those gates. This keeps a cache hit within its 8 cycles. The top
+registers each port in the corridor beside the slice. The flow control across
 the boundary uses credits, so no ready crosses it.
 
 .. list-table::

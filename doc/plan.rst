@@ -129,9 +129,10 @@ Slice BIST             March test of the four memories of the slice
 ``RETURN_BATCHES`` may be 1 to 4. It is chosen after the first synthesis,
 within that range, for the planned slice size and only among values at which
 the sustained workload measures at least 0.8 distances a cycle. It is set to
-1. The slice then has 31,240 cells at first synthesis, against 32,526 at 2,
-and the workload measures 0.811 distances a cycle (runs ``place-6cd2f0a`` and
-``bench-6cd2f0a``). The slice is 20% above its estimate of 26,000 cells and
+1. The slice then had 31,240 cells at first synthesis, against 32,526 at 2,
+and the workload measured 0.811 distances a cycle (runs ``place-6cd2f0a`` and
+``bench-6cd2f0a``). A return credit sent back two cycles sooner then raised
+the rate to 0.853. The slice is 20% above its estimate of 26,000 cells and
 the top, at 34,481 cells, is more than twice its estimate of 16,000, so the
 design totals 159,441 cells against the planned 120,000. Most of the excess
 is registers kept under their own names: 8,639 in each slice and 10,277 in
@@ -180,24 +181,29 @@ Cache hit
 
 A cache hit without contention must take at most 8 cycles, counted from the
 expansion request at the output register of the slice to the first four
-neighbor IDs in its line buffer. The plan is 7 cycles.
+neighbor IDs in its line buffer. The design takes exactly 8 cycles, because
+the data macro is read after the tag compare, so that only the hit way's line
+is read.
 
 =====  ==================================================================
 Cycle  Stage
 =====  ==================================================================
 1      Corridor register beside the slice (request out)
-2      Coalescer
-3      Tag and data read
-4      Hit register (tag compare)
-5      Bus driver of the line bus of the side
-6      Corridor register beside the slice (line in)
-7      Input register of the slice, written into the line buffer
+2      Request table of the coalescer
+3      Pick and tag read
+4      Tag compare (hit)
+5      Data read of the hit line
+6      Line register of the side's line bus
+7      Corridor register beside the slice (line in)
+8      Beat registers of the line buffer in the slice
 =====  ==================================================================
 
 The corridor stages are the same for all four slices, so the latency is the
 same at every placement. The line then streams at four IDs a cycle, one
 macro row a cycle, and the coalescer sends a line to a slice only while that
-slice has a free line buffer. An RTL assertion checks the 8 cycles.
+slice has a free line buffer. An RTL assertion bounds the cache's own part
+(cycles 2 to 6) at 5 cycles, and the bench measures the whole count from the
+slice's request register to the line buffer on every hit without contention.
 
 Merge
 ~~~~~

@@ -81,10 +81,6 @@ module search_slice #(
   logic [6:0]   cmd_length_q;
   logic [6:0]   cmd_count_q;
   logic [7:0]   cmd_hop_limit_q;
-  logic         line_valid_q;
-  logic [2:0]   line_query_q;
-  logic         line_error_q;
-  logic [127:0] line_ids_q;
   logic         ids_credit_q;
   logic         ret_valid_q;
   logic [2:0]   ret_query_q;
@@ -98,14 +94,12 @@ module search_slice #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cmd_valid_q  <= 1'b0;
-      line_valid_q <= 1'b0;
       ids_credit_q <= 1'b0;
       ret_valid_q  <= 1'b0;
       res_credit_q <= 1'b0;
       bist_start_q <= 1'b0;
     end else begin
       cmd_valid_q  <= cmd_valid;
-      line_valid_q <= line_valid;
       ids_credit_q <= ids_credit;
       ret_valid_q  <= ret_valid;
       res_credit_q <= res_credit;
@@ -119,9 +113,6 @@ module search_slice #(
     cmd_length_q    <= cmd_length;
     cmd_count_q     <= cmd_count;
     cmd_hop_limit_q <= cmd_hop_limit;
-    line_query_q    <= line_query;
-    line_error_q    <= line_error;
-    line_ids_q      <= line_ids;
     ret_query_q     <= ret_query;
     ret_batch_q     <= ret_batch;
     ret_id_q        <= ret_id;
@@ -215,6 +206,8 @@ module search_slice #(
   );
 
   // Line buffer
+  // Its beat registers take the line straight from the pins, so that they are the input register of the line and a
+  // cache hit needs no extra stage to reach the buffer.
   logic               line_next_free;
   logic               line_held;
   logic [2:0]         line_held_query;
@@ -226,10 +219,10 @@ module search_slice #(
     .clk          (clk),
     .reset_n      (reset_n),
     .scan_en      (scan_en),
-    .line_valid   (line_valid_q),
-    .line_query   (line_query_q),
-    .line_error   (line_error_q),
-    .line_ids     (line_ids_q),
+    .line_valid   (line_valid),
+    .line_query   (line_query),
+    .line_error   (line_error),
+    .line_ids     (line_ids),
     .line_free    (line_next_free),
     .error_valid  (error_valid),
     .error_query  (error_query),

@@ -212,9 +212,20 @@ module slice_batch_packer (
     ids_last  = send_beat == 3'd7;
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check credits and slots
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(push_valid && !filling && !free_any))
         else $error("packer has no free buffer");
       assert (!(ids_credit && (credits == 2'd2) && !start))

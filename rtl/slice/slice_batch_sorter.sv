@@ -169,10 +169,21 @@ module slice_batch_sorter (
   assign out_query = query[STAGES];
   assign out_keys  = last_stage;
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that no ID comes twice in a batch
   // A repeat would need eight new IDs of its set between the two copies in one list, so it falls in another batch.
   always_ff @(posedge clk) begin
-    if (reset_n && out_valid) begin
+    if (reset_n && reset_seen && out_valid) begin
       for (int lane = 1; lane < 8; lane++) begin
         assert (last_stage[lane][63] || (last_stage[lane] != last_stage[lane-1]))
           else $error("batch of query %0d holds an ID twice", out_query);

@@ -213,9 +213,20 @@ module slice_query_control (
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the event order
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       if (cmd_valid) begin
         assert (phase[cmd_query] == PHASE_IDLE)
           else $error("command for busy query %0d", cmd_query);

@@ -389,13 +389,24 @@ module slice_queue_merger (
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the merge budget
   always_ff @(posedge clk) begin
-    if (reset_n && done) begin
+    if (reset_n && reset_seen && done) begin
       assert (cycles <= 8'(BUDGET))
         else $error("merge of query %0d took %0d cycles", query, cycles);
     end
-    if (reset_n && busy) begin
+    if (reset_n && reset_seen && busy) begin
       assert (joined_count <= 4'd8)
         else $error("merge window overflow");
     end

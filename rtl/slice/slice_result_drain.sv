@@ -155,9 +155,20 @@ module slice_result_drain (
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the word credits
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(res_credit && (credits == 3'd4) && !res_valid))
         else $error("result credit beyond four");
     end

@@ -77,7 +77,6 @@ module slice_return_buffer #(
       receiving    <= 1'b0;
       receive_beat <= '0;
       free_pending <= 3'(RETURN_BATCHES);
-      ret_free     <= 1'b0;
     end else begin
       if (ret_valid) begin
         used[write_index] <= 1'b1;
@@ -96,10 +95,12 @@ module slice_return_buffer #(
         used[out_index] <= 1'b0;
       end
 
-      ret_free     <= free_pending != '0;
-      free_pending <= free_pending - {2'b0, free_pending != '0} + {2'b0, out_take};
+      free_pending <= free_pending - {2'b0, (free_pending != '0) && !out_take};
     end
   end
+
+  // Free a buffer in the cycle of its take, and send the pulses owed after reset in the other cycles
+  assign ret_free = out_take || (free_pending != '0);
 
   assign returned_valid = ret_valid && ret_last;
   assign returned_query = ret_query;
@@ -126,9 +127,20 @@ module slice_return_buffer #(
     assign entries[index] = stored;
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the credit protocol
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       if (ret_valid && !receiving) begin
         assert (free_any)
           else $error("return with no free buffer");

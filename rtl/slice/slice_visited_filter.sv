@@ -258,9 +258,20 @@ module slice_visited_filter (
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a clear never meets a lookup
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(clearing && (s1_valid || s2_valid || issue)))
         else $error("filter clear overlaps a lookup");
     end

@@ -75,9 +75,20 @@ module mz_batch_collector (
   assign out_batch = entry_batch[read_index];
   assign out_ids   = entry_ids[read_index];
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && complete[write_index])) else $error("mz_batch_collector: batch beyond the two credits");
       assert (!(out_pop && !complete[read_index])) else $error("mz_batch_collector: pop of an incomplete batch");
     end

@@ -427,9 +427,20 @@ module mz_cache (
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the lookup pipeline
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(lookup_valid && index_hit && index_done))
         else $error("cache: lookup joined a read in its last cycle");
       assert (!(lookup_valid && !lookup_failed && held_same_node && !tag_hit))

@@ -318,9 +318,20 @@ module mz_cache_misses (
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the read data channel
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ($onehot0(index_match))
         else $error("cache: two reads of one index");
       assert (!beat_valid || (state[beat_read] == OUT && !done[beat_read]))

@@ -80,24 +80,36 @@ module mz_cache_requests (
   end
 
   // Pick round robin, the lowest eligible query above the last pick first
+  // The pick is one-hot, so the node and flags are an OR over the queries rather than a mux on an encoded query.
+  logic [7:0] pick_onehot;
+
   always_comb begin
     logic [7:0] above;
     logic [7:0] choose;
+    logic [7:0] lower;
     above      = eligible & after_pick;
     choose     = (above != '0) ? above : eligible;
     pick_valid = eligible != '0;
-    pick_query = '0;
-    for (int query = 7; query >= 0; query--) begin
-      if (choose[query]) begin
-        pick_query = 3'(query);
+    lower      = '0;
+    for (int query = 1; query < 8; query++) begin
+      lower[query] = lower[query-1] || choose[query-1];
+    end
+    pick_onehot   = choose & ~lower;
+    pick_query    = '0;
+    pick_node     = '0;
+    pick_failed   = 1'b0;
+    pick_own_read = 1'b0;
+    pick_merged   = 1'b0;
+    for (int query = 0; query < 8; query++) begin
+      if (pick_onehot[query]) begin
+        pick_query = pick_query | 3'(query);
       end
+      pick_node     = pick_node | ({32{pick_onehot[query]}} & node[query]);
+      pick_failed   = pick_failed || (pick_onehot[query] && failed[query]);
+      pick_own_read = pick_own_read || (pick_onehot[query] && own_read[query]);
+      pick_merged   = pick_merged || (pick_onehot[query] && merged[query]);
     end
   end
-
-  assign pick_node     = node[pick_query];
-  assign pick_failed   = failed[pick_query];
-  assign pick_own_read = own_read[pick_query];
-  assign pick_merged   = merged[pick_query];
 
   // Step each request
   always_ff @(posedge clk) begin
@@ -168,9 +180,20 @@ module mz_cache_requests (
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the protocol of the request port
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!req_valid || state[req_query] == IDLE)
         else $error("cache: request for query %0d while one is outstanding", req_query);
       assert (!result_valid || state[result_query] == LOOKUP)
@@ -215,6 +238,12 @@ module mz_cache_requests (
           end
         end
       end
+    end
+  end
+
+  // Check only out of reset, so that an unknown reset after power-up skips the check
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!line_first || contended[line_first_query] || age[line_first_query] <= 4'd4)
         else $error("cache: hit without contention took %0d cycles", age[line_first_query] + 1);
     end

@@ -53,9 +53,20 @@ module mz_fifo #(
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the fill level
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && full && !pop)) else $error("mz_fifo: push while full");
       assert (!(pop && empty)) else $error("mz_fifo: pop while empty");
     end

@@ -26,8 +26,19 @@ module mz_id_table (
   logic [5:0]   bist_address;
   logic [255:0] bist_wdata;
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(read && write)) else $error("mz_id_table: read and write in one cycle");
     end
   end

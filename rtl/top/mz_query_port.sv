@@ -362,9 +362,20 @@ module mz_query_port (
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the framing
   always_ff @(posedge clk) begin
-    if (rst_n && owner_word_valid && (phase == PHASE_DISTANCE)) begin
+    if (rst_n && reset_seen && owner_word_valid && (phase == PHASE_DISTANCE)) begin
       assert (!owner_word_last) else $error("mz_query_port: result ends on a distance word");
     end
   end

@@ -31,6 +31,17 @@ module mz_return_sender (
 
   assign free = !busy || bus_last;
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Step through the eight beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,7 +62,7 @@ module mz_return_sender (
         bus_valid <= '0;
       end
     end
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(load && !free)) else $error("mz_return_sender: load while busy");
     end
   end

@@ -80,9 +80,20 @@ module mz_router (
     end
   end
 
+  // Check only after a reset, since the state is random before the first one
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the tags
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(sent_valid && outstanding[sent_tag])) else $error("mz_router: tag sent twice");
     end
   end
@@ -146,7 +157,7 @@ module mz_router (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(credit_used[slice] && (credit[slice] == 3'd0))) else $error("mz_router: return without a credit");
         assert (!(ret_free[slice] && !credit_used[slice] && (credit[slice] == 3'd7))) else $error("mz_router: credit overflow");
       end
@@ -199,7 +210,7 @@ module mz_router (
     end else if (skid_goes && !read_valid) begin
       skid_valid <= 1'b0;
     end
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_valid && skid_valid)) else $error("mz_router: skid register full on arrival");
     end
   end
