@@ -64,3 +64,6 @@ define run_equiv
 	  if [ $$status -ne 0 ]; then echo "equivalence: $(1) failed (exit $$status)"; exit 1; fi
 	@echo "equivalence: $(1) netlist $(3) equals the RTL"
 endef
+
+# Bench simulation of the project's own checks: $(SIM_RUN) FILELIST TOP [PLUSARGS]
+SIM_RUN := tools/simulate.sh
