@@ -78,7 +78,7 @@
       "+test=filter",
       "+test=errors",
       "+test=bist",
-      "+test=bist +tag_fault",
+      "+test=bist +tag_fault +queue_fault",
       "+test=random +seed=7",
       "+test=random +seed=11"
     ]

@@ -588,13 +588,15 @@ Run                        Cases
 ``bist``                   BIST start refused with run enable on, a BIST run
                            with a command held during it, and queries after
                            it, on the RTL and on the final netlist
-``bist`` (``+tag_fault``)  The same run with a fault injected into the model of
-                           the cache tag macro, which ``BIST_FAIL`` must report
+``bist`` (with faults)     The same run with a stuck bit in the model of the
+                           cache tag macro and another in queue bank B of
+                           ``u_slice1`` (``+tag_fault +queue_fault``), which
+                           ``BIST_FAIL`` must report as bits 20 and 5 alone
 ``random``                 Random traffic with moderate back-pressure
 =========================  ====================================================
 
-Assertions in the RTL check the merge of 36 cycles, the cache hit of 8
-cycles without contention, one expansion in flight and at most two batches
+Assertions in the RTL check the merge of 36 cycles, the cache's own 5
+cycles of a hit without contention, one expansion in flight and at most two batches
 outstanding for each query, and that no line or return is sent to a slice
 without a free buffer.
 

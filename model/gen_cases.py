@@ -26,6 +26,7 @@ ALIAS_PAIR = (5, 69)
 ERROR_ENTRY = 0x0E00_0000
 ERROR_NEIGHBOR = 0x0E00_0001
 ERROR_PARENT = 0x0E00_0002
+ERROR_CONFLICT = [0x0E00_0080, 0x0E00_0100]
 HUB = 0x0000_4B2A
 CONFLICT = [0x0AA0_002A + 0x80 * way for way in range(8)]
 ZERO_TAG = 0x0020_0000
@@ -42,6 +43,9 @@ DEEP_TIES = [(0x2A1D_F01D, 0x2A1D_F03D), (0x2ACA_3348, 0x2ACA_339E),
              (0x2E0E_62A2, 0x2E0E_62EA), (0x2E12_E660, 0x2E12_E6B6),
              (0x2F6F_D2EF, 0x2F6F_D2F6), (0x30A4_5926, 0x30A4_59F0),
              (0x3161_6D3C, 0x3161_6D8D), (0x31B6_7434, 0x31B6_74E2)]
+DUPLICATE = 0x00FB_0000
+DUPLICATE_INDEX = 0x15
+DUPLICATE_KEY = 0x0000_D0B1
 FILL_FIRST = 0x0F00_0033
 FILL_SECOND = 0x0F00_00B3
 
@@ -196,6 +200,47 @@ def deep_tie_neighbors(random_set):
     return neighbors
 
 
+def duplicate_neighbors(random_set):
+    """Return the 32 neighbors of DUPLICATE, all in one filter set, and the
+    neighbor list of the pick that follows, which brings back one of the 24
+    IDs whose tags the set has lost, followed in distance by a new ID Y that
+    sorts ahead of the next queue entry. The merge then meets the duplicate at
+    both first heads with Y ahead of the queue's second head. The duplicate
+    must stand at an even place of the queue, because a merge step takes two
+    entries, and so starts with it as the first queue head."""
+    fan = []
+    tags = set()
+    candidate = 0
+    while len(fan) < NEIGHBORS:
+        candidate += 1
+        node = mix(candidate)
+        index, tag = filter_hash(node)
+        if index == DUPLICATE_INDEX and tag not in tags and node not in random_set and node != NO_NODE:
+            tags.add(tag)
+            fan.append(node)
+
+    # The queue after the first expansion, and its first pick
+    entries = sorted([(distance(DUPLICATE_KEY, node), node) for node in fan + [DUPLICATE]])
+    pick = next(node for _, node in entries if node != DUPLICATE)
+    for lost in fan[:NEIGHBORS - 8]:
+        place = entries.index((distance(DUPLICATE_KEY, lost), lost))
+        if lost != pick and place % 2 == 0 and place + 1 < len(entries):
+            break
+    else:
+        raise ValueError("no lost ID at an even place of the queue")
+    low = distance(DUPLICATE_KEY, lost)
+    high = entries[place + 1][0]
+    candidate = 0x0000_5000
+    while True:
+        candidate += 1
+        node = mix(candidate)
+        index, _ = filter_hash(node)
+        if (index != DUPLICATE_INDEX and node not in random_set and node not in fan
+                and node != NO_NODE and low < distance(DUPLICATE_KEY, node) < high):
+            break
+    return fan, pick, [lost, node] + [NO_NODE] * (NEIGHBORS - 2)
+
+
 def build_graphs():
     graphs = [Graph(seed, NODES) for seed in SEEDS]
     base = graphs[0]
@@ -233,14 +278,22 @@ def build_graphs():
     special[TIE] = tied_neighbors(random_set)
     special[DEEP_TIE] = deep_tie_neighbors(random_set)
 
+    # A neighbor that the filter has lost comes back while it is in the queue
+    fan, pick, pick_neighbors = duplicate_neighbors(random_set)
+    assert DUPLICATE not in special and pick not in special
+    special[DUPLICATE] = fan
+    special[pick] = pick_neighbors
+
     # Check that every list is full and no fixed node is also a random node
     assert all(len(neighbors) == NEIGHBORS for neighbors in special.values())
     assert NO_NODE not in random_set
     assert len(random_set) == NODES
-    for node in (list(special) + [FILL_FIRST, FILL_SECOND] + list(ALIAS_PAIR)
-                 + special[ZERO_TAG] + special[TIE] + special[DEEP_TIE]):
+    for node in (list(special) + [FILL_FIRST, FILL_SECOND] + list(ALIAS_PAIR) + ERROR_CONFLICT
+                 + special[ZERO_TAG] + special[TIE] + special[DEEP_TIE]
+                 + special[DUPLICATE] + special[pick][:2]):
         assert node not in random_set, hex(node)
     assert FILL_FIRST & 0x7F == FILL_SECOND & 0x7F
+    assert all(node & 0x7F == ERROR_ENTRY & 0x7F and node not in special for node in ERROR_CONFLICT)
     assert len({node & 0x7F for node in CONFLICT}) == 1
 
     for graph in graphs:
@@ -376,6 +429,9 @@ def filter_case(graphs):
     case.add(1, case.node(graphs), 27, 32, 16, 4)
     case.add(1, ZERO_TAG, 5, 32, 32, 3, key=0x0000_2E81)
     case.add(1, ZERO_TAG, 13, 32, 32, 3, key=0x0000_2E80)
+
+    # A lost filter tag brings an ID in the queue back into a batch
+    case.add(1, DUPLICATE, 7, 64, 64, 2, key=DUPLICATE_KEY)
     return case
 
 
@@ -385,6 +441,10 @@ def errors_case(graphs):
         case.add(0, ERROR_ENTRY, slot, 8, 4, 5)
     case.add(0, ERROR_PARENT, 20, 8, 4, 5)
     case.add(0, case.node(graphs), 30, 32, 32, 3)
+
+    # Other nodes of the failing node's cache index, whose lookups wait on its read and must retry
+    for slot, node in zip((3, 21), ERROR_CONFLICT):
+        case.add(0, node, slot, 8, 4, 3, key=0x0000_E0C0 + slot)
 
     # Commands that break a field rule
     case.add(1, case.node(graphs), 4, 0, 1, 3)

@@ -1300,13 +1300,16 @@ module mazurka_tb;
     logic [31:0] value;
     logic [31:0] expected_fail;
     longint unsigned busy_read_cycle;
-    bit tag_fault;
-    tag_fault = $test$plusargs("tag_fault");
-    expected_fail = tag_fault ? 32'h0010_0000 : 32'd0;
+    bit fault_run;
+
+    // The cache tag is memory 20, queue bank B of slice 1 memory 5
+    fault_run = $test$plusargs("tag_fault") || $test$plusargs("queue_fault");
+    expected_fail = ($test$plusargs("tag_fault") ? 32'h0010_0000 : 32'd0)
+                    | ($test$plusargs("queue_fault") ? 32'h0000_0020 : 32'd0);
     power_up();
 
     // Returns are held so that the queries are still active at the BIST start
-    if (!tag_fault) begin
+    if (!fault_run) begin
       note("S6 BIST: start refused while queries are active with run enable off");
       hold_returns = 1'b1;
       fork
@@ -1339,7 +1342,7 @@ module mazurka_tb;
       fail($sformatf("STATUS %h shows no BIST after its start", value));
     end
     busy_read_cycle = cycle;
-    if (!tag_fault) begin
+    if (!fault_run) begin
       csr_write_register(REG_CTRL, 32'd1);
       fork
         send_phase(1);
@@ -1347,9 +1350,9 @@ module mazurka_tb;
     end
 
     wait_bist_done(busy_read_cycle);
-    csr_expect(REG_BIST_FAIL, expected_fail);
+    check_bist_fail(expected_fail);
 
-    if (!tag_fault) begin
+    if (!fault_run) begin
       wait (command_taken);
       if (accept_cycle[$] < busy_read_cycle) begin
         fail($sformatf("command taken in cycle %0d, while BIST or clearing ran in cycle %0d",
@@ -1372,10 +1375,19 @@ module mazurka_tb;
       csr_write_register(REG_CTRL, 32'd0);
       csr_write_register(REG_CTRL, 32'd2);
       wait_bist_done(busy_read_cycle);
-      csr_expect(REG_BIST_FAIL, 32'd0);
+      check_bist_fail(32'd0);
       csr_write_register(REG_CTRL, 32'd1);
       run_phase(3);
       check_counters();
+    end
+  endtask
+
+  task automatic check_bist_fail(logic [31:0] expected);
+    logic [31:0] value;
+    csr_read(REG_BIST_FAIL, value);
+    note($sformatf("BIST_FAIL reads %h, expected %h", value, expected));
+    if (value !== expected) begin
+      fail($sformatf("BIST_FAIL reads %h, expected %h", value, expected));
     end
   endtask
 
