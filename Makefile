@@ -5,14 +5,17 @@ THREADS ?= 4
 
 SHELL := /bin/bash
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 comma := ,
 space := $(subst ,, )
 
 include flow/config.mk
 include tools/tools.mk
+include scripts/verify.mk
+.DEFAULT_GOAL := all
 
-.PHONY: all synth place equiv check early picture model top-synth top-place bump-map ci clean FORCE
+.PHONY: all synth place equiv check early picture model top-synth top-place bump-map ci clean FORCE slice-route top-route
 all: place
 
 # A stage that fails leaves no database behind
@@ -37,7 +40,13 @@ STAMP_search_slice_global_place = $(SLICE)/power_grid.odb flow/global_place.tcl 
 STAMP_search_slice_scan_stitch  = $(SLICE)/global_place.odb flow/scan_stitch.tcl $(SLICE_COMMON)
 STAMP_search_slice_detail_place = $(SLICE)/scan_stitch.odb flow/detail_place.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
 STAMP_search_slice_report       = $(SLICE)/detail_place.odb flow/report.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
-STAMP_search_slice_abstract     = $(SLICE)/detail_place.odb flow/abstract.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_clock_tree   = $(SLICE)/detail_place.odb flow/clock_tree.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_global_route = $(SLICE)/clock_tree.odb flow/global_route.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_detail_route = $(SLICE)/global_route.odb flow/detail_route.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_eco          = $(SLICE)/detail_route.odb flow/eco.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_final        = $(SLICE)/eco.odb flow/final.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_gds          = $(SLICE)/final.odb flow/gds.tcl $(SLICE_COMMON)
+STAMP_search_slice_abstract     = $(SLICE)/final.odb flow/abstract.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
 
 $(SLICE)/floorplan.inputs: $(SLICE)/synth.v
 $(SLICE)/scan_swap.inputs: $(SLICE)/floorplan.odb
@@ -46,7 +55,13 @@ $(SLICE)/global_place.inputs: $(SLICE)/power_grid.odb
 $(SLICE)/scan_stitch.inputs: $(SLICE)/global_place.odb
 $(SLICE)/detail_place.inputs: $(SLICE)/scan_stitch.odb
 $(SLICE)/report.inputs: $(SLICE)/detail_place.odb
-$(SLICE)/abstract.inputs: $(SLICE)/detail_place.odb
+$(SLICE)/clock_tree.inputs: $(SLICE)/detail_place.odb
+$(SLICE)/global_route.inputs: $(SLICE)/clock_tree.odb
+$(SLICE)/detail_route.inputs: $(SLICE)/global_route.odb
+$(SLICE)/eco.inputs: $(SLICE)/detail_route.odb
+$(SLICE)/final.inputs: $(SLICE)/eco.odb
+$(SLICE)/gds.inputs: $(SLICE)/final.odb
+$(SLICE)/abstract.inputs: $(SLICE)/final.odb
 
 $(SLICE)/synth.v: $(SLICE)/synth.inputs
 	@echo "synthesis: search_slice"
@@ -67,6 +82,13 @@ $(SLICE)/search_slice.lef: $(SLICE)/abstract.inputs
 	$(call run_layout,search_slice,abstract,FF)
 $(SLICE)/search_slice_slow.lib $(SLICE)/search_slice_typical.lib $(SLICE)/search_slice_fast.lib: $(SLICE)/search_slice.lef ;
 
+$(SLICE)/final.gds: $(SLICE)/gds.inputs
+	@echo "layout: search_slice gds"
+	$(call run_layout,search_slice,gds)
+	@cp $(SLICE)/streamed.gds $@
+
+slice-route: $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/search_slice.lef
+
 synth: $(SLICE)/synth.v
 place: $(SLICE)/detail_place.odb $(SLICE)/reports/placed_wns.rpt
 
@@ -82,6 +104,7 @@ equiv: $(SLICE)/equiv.ok
 # Top level, with the slice's abstract placed four times
 TOP := $(BUILD)/mazurka
 TOP_COMMON := flow/setup.tcl flow/mazurka/settings.tcl $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib
+TOP_ROUTE_COMMON := $(TOP_COMMON) $(SLICE)/search_slice_fast.lib
 
 STAMP_mazurka_synth        = $(RTL_mazurka) constraints/mazurka_func.sdc tools/synth.tcl tools/tools.mk flow/config.mk
 STAMP_mazurka_floorplan    = $(TOP)/synth.v flow/floorplan.tcl flow/mazurka/floorplan.tcl $(TOP_COMMON) constraints/mazurka_func.sdc
@@ -91,6 +114,13 @@ STAMP_mazurka_global_place = $(TOP)/power_grid.odb flow/global_place.tcl $(TOP_C
 STAMP_mazurka_scan_stitch  = $(TOP)/global_place.odb flow/scan_stitch.tcl $(TOP_COMMON)
 STAMP_mazurka_detail_place = $(TOP)/scan_stitch.odb flow/detail_place.tcl $(TOP_COMMON) constraints/mazurka_func.sdc
 STAMP_mazurka_report       = $(TOP)/detail_place.odb flow/report.tcl $(TOP_COMMON) constraints/mazurka_func.sdc
+STAMP_mazurka_clock_tree   = $(TOP)/detail_place.odb flow/clock_tree.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
+STAMP_mazurka_global_route = $(TOP)/clock_tree.odb flow/global_route.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
+STAMP_mazurka_detail_route = $(TOP)/global_route.odb flow/detail_route.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
+STAMP_mazurka_eco          = $(TOP)/detail_route.odb flow/eco.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
+STAMP_mazurka_final        = $(TOP)/eco.odb flow/final.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
+STAMP_mazurka_gds          = $(TOP)/final.odb flow/gds.tcl $(TOP_COMMON)
+STAMP_mazurka_abstract     = $(TOP)/final.odb flow/abstract.tcl $(TOP_ROUTE_COMMON) $(SLICE)/search_slice_typical.lib constraints/mazurka_func.sdc
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(SLICE)/search_slice.lef
 $(TOP)/scan_swap.inputs: $(TOP)/floorplan.odb
@@ -99,6 +129,13 @@ $(TOP)/global_place.inputs: $(TOP)/power_grid.odb
 $(TOP)/scan_stitch.inputs: $(TOP)/global_place.odb
 $(TOP)/detail_place.inputs: $(TOP)/scan_stitch.odb
 $(TOP)/report.inputs: $(TOP)/detail_place.odb
+$(TOP)/clock_tree.inputs: $(TOP)/detail_place.odb
+$(TOP)/global_route.inputs: $(TOP)/clock_tree.odb
+$(TOP)/detail_route.inputs: $(TOP)/global_route.odb
+$(TOP)/eco.inputs: $(TOP)/detail_route.odb
+$(TOP)/final.inputs: $(TOP)/eco.odb
+$(TOP)/gds.inputs: $(TOP)/final.odb
+$(TOP)/abstract.inputs: $(TOP)/final.odb
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	@echo "synthesis: mazurka"
@@ -114,6 +151,22 @@ $(TOP)/reports/placed_wns.rpt: $(TOP)/report.inputs
 
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/detail_place.odb $(TOP)/reports/placed_wns.rpt
+
+# The top's GDS with the routed slice merged into its four placements
+$(TOP)/final.gds: $(TOP)/gds.inputs $(SLICE)/final.gds
+	@echo "layout: mazurka gds"
+	$(call run_layout,mazurka,gds)
+	$(PYTHON_EXE) scripts/merge_gds.py $(TOP)/streamed.gds $(SLICE)/final.gds $@
+
+# The top's own abstract and timing views, for the hand-off
+$(TOP)/mazurka.lef: $(TOP)/abstract.inputs
+	@echo "layout: mazurka abstract and timing views"
+	$(call run_layout,mazurka,abstract)
+	$(call run_layout,mazurka,abstract,TT)
+	$(call run_layout,mazurka,abstract,FF)
+$(TOP)/mazurka_slow.lib $(TOP)/mazurka_typical.lib $(TOP)/mazurka_fast.lib: $(TOP)/mazurka.lef ;
+
+top-route: $(TOP)/final.odb $(TOP)/final.gds
 
 # Bump map for the top's outline, written again only when the outline changes
 bump-map: $(TOP)/floorplan.odb
@@ -139,16 +192,92 @@ early: $(SLICE)/detail_place.odb $(TOP)/detail_place.odb
 	signoff run signoff/search_slice.toml --early $(SLICE)/placed.def --out $(BUILD)/flow/early_slice
 	signoff run signoff/mazurka.toml --early $(TOP)/placed.def --out $(BUILD)/flow/early_top
 
+# Hand-off views of a level: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+VIEWS_search_slice := $(SLICE)/final.gds $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib \
+  $(SLICE)/search_slice_typical.lib $(SLICE)/search_slice_fast.lib $(SLICE)/final.v \
+  $(SLICE)/final_slow.spef $(SLICE)/final_typical.spef $(SLICE)/final_fast.spef \
+  constraints/search_slice_func.sdc constraints/search_slice_shift.sdc
+VIEWS_mazurka := $(TOP)/final.gds $(TOP)/mazurka.lef $(TOP)/mazurka_slow.lib \
+  $(TOP)/mazurka_typical.lib $(TOP)/mazurka_fast.lib $(TOP)/final.v \
+  $(TOP)/final_slow.spef $(TOP)/final_typical.spef $(TOP)/final_fast.spef \
+  constraints/mazurka_func.sdc constraints/mazurka_shift.sdc
+define handoff_level
+	@rm -rf $(HANDOFF)/$(1); mkdir -p $(HANDOFF)/$(1)
+	@for view in $(VIEWS_$(1)); do \
+	  name=$$(basename $$view); \
+	  case $$name in final.*|final_*) name=$(1)$${name#final};; esac; \
+	  cp $$view $(HANDOFF)/$(1)/$$name; \
+	done
+	@echo "handoff: $(1) views in $(HANDOFF)/$(1)"; ls $(HANDOFF)/$(1)
+endef
+.PHONY: handoff handoff-search_slice handoff-mazurka
+handoff-search_slice: $(VIEWS_search_slice)
+	$(call handoff_level,search_slice)
+handoff-mazurka: $(VIEWS_mazurka)
+	$(call handoff_level,mazurka)
+handoff: handoff-search_slice handoff-mazurka
+
+# Flat timing of both levels, each mode and corner in a session of its own
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+.PHONY: flat
+flat: $(SLICE)/final.odb $(TOP)/final.odb
+	@mkdir -p $(BUILD)/flat; failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  FLAT_BUILD=$(BUILD) FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} \
+	    $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $(BUILD)/flat/$$run.log 2>&1 || failed=1; \
+	  grep -E '^flat:' $(BUILD)/flat/$$run.log || { echo "flat: $$run gave no result, see $(BUILD)/flat/$$run.log"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat: failed"; exit 1; fi
+
+# Drop of each slice placement, from both levels' sign-off runs
+.PHONY: drop
+drop:
+	tclsh scripts/placement_drop.tcl $(BUILD)/signoff/search_slice $(BUILD)/signoff/mazurka
+
+# Whole sign-off: every level to GDS, then sign-off of the slice and the top,
+# flat timing, the floorplan checks on the final layouts and the drop of each
+# placement. It goes on past a failure and lists what failed.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
+	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
+	  else echo "signoff: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
+	step slice-layout $(MAKE) --no-print-directory slice-route; \
+	step top-layout $(MAKE) --no-print-directory top-route $(TOP)/mazurka.lef; \
+	step slice-signoff signoff run signoff/search_slice.toml --out $(BUILD)/signoff/search_slice; \
+	step top-signoff signoff run signoff/mazurka.toml --out $(BUILD)/signoff/mazurka; \
+	step flat $(MAKE) --no-print-directory flat; \
+	step slice-check $(MAKE) --no-print-directory final-check-search_slice; \
+	step top-check $(MAKE) --no-print-directory final-check-mazurka; \
+	step drop $(MAKE) --no-print-directory drop; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Floorplan and scan targets on a level's final layout
+.PHONY: final-check-search_slice final-check-mazurka
+final-check-search_slice: $(SLICE)/final.odb
+	$(call check_level,search_slice,$(SLICE)/final.def)
+final-check-mazurka: $(TOP)/final.odb
+	$(call check_level,mazurka,$(TOP)/final.def)
+
 # Pictures of the placed levels, without the supply straps
 SLICE_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 TOP_LEFS   := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE)/search_slice.lef
 define draw_level
-	@PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_LEFS="$(4)" QT_QPA_PLATFORM=offscreen \
+	@PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_LEFS="$(4)" PICTURE_PIXELS=$(or $(5),1800) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl 2>&1 | grep -E '^picture:'
 endef
 picture: $(SLICE)/detail_place.odb $(TOP)/detail_place.odb
 	$(call draw_level,search_slice,$(SLICE)/placed.def,$(BUILD)/search_slice_placed.png,$(SLICE_LEFS))
 	$(call draw_level,mazurka,$(TOP)/placed.def,$(BUILD)/mazurka_placed.png,$(TOP_LEFS))
+
+# Pictures of the routed levels, small enough to commit
+.PHONY: routed-picture
+routed-picture: $(SLICE)/final.odb $(TOP)/final.odb
+	$(call draw_level,search_slice,$(SLICE)/final.def,$(BUILD)/search_slice_routed.png,$(SLICE_LEFS),420)
+	$(call draw_level,mazurka,$(TOP)/final.def,$(BUILD)/mazurka_routed.png,$(TOP_LEFS),900)
 
 # Protocol models of the cache, outside CI
 model:
@@ -187,4 +316,4 @@ ci-check: $(SLICE)/detail_place.odb
 	$(call check_level,search_slice,$(SLICE)/placed.def)
 
 clean:
-	rm -rf $(SLICE) $(TOP) $(BUILD)/flow
+	rm -rf $(SLICE) $(TOP) $(BUILD)/flow $(BUILD)/flat $(HANDOFF)

@@ -45,9 +45,10 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set slice_like [expr {[llength $hardened_blocks] ? [lindex $hardened_blocks 0] : "-"}]
+# Logic cells: no macros, taps, fillers or decaps
 set cells [lmap inst [$block getInsts] {
   set master [$inst getMaster]
-  expr {[$master isBlock] || [string match TAPCELL* [$master getName]] ? [continue] : $inst}
+  expr {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] ? [continue] : $inst}
 }]
 
 # Starting utilization: cells and macros over the core, before placement
@@ -296,7 +297,7 @@ proc loads_through_buffers {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $name]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} $name]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]

@@ -19,9 +19,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Draw about 1800 pixels across, and no coarser than 0.25 um a pixel, where
-# the cells are still drawn
+# Draw about 1800 pixels across unless told otherwise, and no coarser than
+# 1 um a pixel
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 1800}]
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {min(0.25, [$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / 1800)}]
+set resolution [expr {min(1.0, [$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / $pixels)}]
 save_image -resolution $resolution $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

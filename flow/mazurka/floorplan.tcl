@@ -153,21 +153,31 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
 # Place the pins: north and south over the top's region on M5, west in the corridors on M4
-proc group_pins {patterns region} {
+proc group_pins {patterns region {grouped 1}} {
   set names {}
   foreach pattern $patterns {
     set group [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
-    set_io_pin_constraint -group -order -pin_names $group
+    if {$grouped} {
+      set_io_pin_constraint -group -order -pin_names $group
+    }
     lappend names {*}$group
   }
   set_io_pin_constraint -pin_names $names -region $region
 }
 set over_region [format "%.3f-%.3f" $region_left $region_right]
-group_pins $pins_north top:$over_region
-group_pins $pins_south bottom:$over_region
+# North and south buses are not kept in groups, since a group must be
+# unbroken and the M5 straps break those edges
+group_pins $pins_north top:$over_region 0
+group_pins $pins_south bottom:$over_region 0
 group_pins $pins_west_north left:[format "%.3f-%.3f" [expr {$height - $corridor}] $height]
 group_pins $pins_west_south left:[format "0-%.3f" $corridor]
-place_pins -hor_layers M4 -ver_layers M5 -exclude right:* \
+# Keep the north and south pins off the M5 supply straps and their via stacks
+set strap_gaps {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  set span [format "%.3f-%.3f" [expr {$x - $strap_keepout}] [expr {$x + $strap_pair + $strap_keepout}]]
+  lappend strap_gaps -exclude top:$span -exclude bottom:$span
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$strap_gaps -exclude right:* \
   -exclude top:0-[format %.3f $region_left] -exclude top:[format %.3f $region_right]-[format %.3f $width] \
   -exclude bottom:0-[format %.3f $region_left] -exclude bottom:[format %.3f $region_right]-[format %.3f $width] \
   -exclude left:[format "%.3f-%.3f" $corridor [expr {$height - $corridor}]]

@@ -48,19 +48,25 @@ puts "flow: [llength $bump_columns] bump columns from $bump_map"
 # The M8 straps line up with the slices' M6 straps, so that each stack from M8
 # goes straight down to a slice through M7
 set slice_y [expr {[[[lindex [lmap inst [$block getInsts] { expr {[string match $slice_pattern [$inst getName]] ? $inst : [continue]} }] 0] getBBox] yMin] / double($dbu)}]
-set strap_offset [expr {fmod($slice_y + 0.513, $strap_pitch)}]
+set upper_offset [expr {fmod($slice_y + 0.513, $strap_pitch)}]
 
 # Rails on M1 and M2, straps on M5 and M6 over the top's own rows, M7 straps
 # across the die, M8 at the slices' strap pitch, and M9 under each bump column
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $upper_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing [expr {$bump_pitch - 8.0}] -pitch [expr {2 * $bump_pitch}] \
-  -offset [expr {[lindex $bump_columns 0] - 4.0}]
+add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $upper_offset
+# The kit allows M9 at most 2 um wide, so each bump column gets a group of
+# narrow straps across its footprint in place of one wide strap. The offset
+# places a strap's centre line, and the grid starts with VSS unless told,
+# while the first bump column is VDD.
+foreach shift $bump_strap_offsets {
+  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing [expr {$bump_pitch - $bump_strap_width}] \
+    -pitch [expr {2 * $bump_pitch}] -offset [expr {[lindex $bump_columns 0] + $shift}] -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

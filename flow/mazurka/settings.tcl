@@ -35,8 +35,16 @@ set pins_west_south  {qres_* csr_* scan_*}
 set routing_layers   M2-M7
 set clock_layers     M4-M7
 set strap_pitch      5.4
+# M5 strap pair: VDD from the offset, then VSS, 0.312 um in all, and the room
+# kept clear of pins on either side
+set strap_offset     0.3
+set strap_pair       0.312
+set strap_keepout    0.2
 set bump_pitch       50.0
 set bump_map         flow/mazurka/bumps.txt
+# M9 straps under each bump column: centres from its x, in um
+set bump_strap_width 1.6
+set bump_strap_offsets {-3.2 0.0 3.2}
 set tap_distance     25
 set tap_cell         TAPCELL_ASAP7_75t_R
 
@@ -51,3 +59,17 @@ set scan_exempt      {*u_scan_pipe*}
 
 # Placement
 set place_density    0.6
+
+# Clock tree and repair, in ps
+set clock_max_skew   25
+set clock_max_slew   60
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_latency_target    400
+set clock_latency_tolerance 80
+set clock_pad_buffer   BUFx6f_ASAP7_75t_L
+set clock_pad_step     20
+set setup_margin     10
+set hold_margin      10
+set eco_setup_margin 5
+set eco_hold_margin  5

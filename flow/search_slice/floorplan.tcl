@@ -77,17 +77,20 @@ if {$column != [llength $macros]} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
-# Place the pins on the north and south edges, east half, one group a bus
+# Place the pins on the north and south edges, east half. Buses are not
+# kept in groups, since a group must be unbroken and the straps break the edge.
 set half [expr {$width / 2}]
 foreach {edge patterns} [list top $pins_north bottom $pins_south] {
-  set names {}
-  foreach pattern $patterns {
-    set group [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
-    set_io_pin_constraint -group -order -pin_names $group
-    lappend names {*}$group
-  }
+  set names [lmap port [get_ports $patterns] { get_full_name $port }]
   set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $half]-[format %.3f $width]
 }
-place_pins -hor_layers $pin_side_layer -ver_layers $pin_layer \
+# Keep the pins off the M5 supply straps and their via stacks, whose landing
+# pads on M4 leave no room for a pin's access wire beside them
+set strap_gaps {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  set span [format "%.3f-%.3f" [expr {$x - $strap_keepout}] [expr {$x + $strap_pair + $strap_keepout}]]
+  lappend strap_gaps -exclude top:$span -exclude bottom:$span
+}
+place_pins -hor_layers $pin_side_layer -ver_layers $pin_layer -min_distance 3 -min_distance_in_tracks \
   -exclude left:* -exclude right:* \
-  -exclude top:0-[format %.3f $half] -exclude bottom:0-[format %.3f $half]
+  -exclude top:0-[format %.3f $half] -exclude bottom:0-[format %.3f $half] {*}$strap_gaps

@@ -25,6 +25,11 @@ set pins_south       {ids_* ret_* res_* bist_* stat_* scan_* clk rst_n}
 set routing_layers   M2-M6
 set clock_layers     M4-M6
 set strap_pitch      5.4
+# M5 strap pair: VDD from the offset, then VSS, 0.312 um in all, and the room
+# kept clear of pins on either side
+set strap_offset     0.3
+set strap_pair       0.312
+set strap_keepout    0.2
 set tap_distance     25
 set tap_cell         TAPCELL_ASAP7_75t_R
 
@@ -37,3 +42,17 @@ set scan_exempt      {}
 
 # Placement
 set place_density    0.62
+
+# Clock tree and repair, in ps
+set clock_max_skew   25
+set clock_max_slew   60
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_latency_target    250
+set clock_latency_tolerance 15
+set clock_pad_buffer   BUFx6f_ASAP7_75t_L
+set clock_pad_step     20
+set setup_margin     10
+set hold_margin      10
+set eco_setup_margin 5
+set eco_hold_margin  5

@@ -1,0 +1,143 @@
+# Clock tree stage
+
+# Time at the slow and fast corners together from here on
+set ::env(FLOW_CORNERS) "SS FF"
+source flow/setup.tcl
+open_stage detail_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAMs off the clock nets. The tree builder would give them a
+# macro tree of their own, clocked well before the registers that they talk to.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "clock tree: [$inst getName] has no clock net"
+  }
+  set port [lindex [lmap bterm [$net getBTerms] { $bterm getName }] 0]
+  if {$port eq ""} {
+    error "clock tree: the clock of [$inst getName] comes from no port directly"
+  }
+  dict set sram_clocks [$inst getName] $port
+  $pin disconnect
+}
+puts "flow: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+
+# Build the trees of LVT buffers, which keep the insertion delay short without
+# adding to the SLVT share.
+# Clock wires are estimated on M5, where the tree is routed.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_propagated_clock [all_clocks]
+
+# Clock port behind a net, through buffers and inverters only; empty behind a
+# clock gate or other logic
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set input ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        return ""
+      }
+      set input [[$iterm getInst] findITerm A]
+    }
+    if {$input eq "" || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Hang each SRAM on the tree beside the leaf buffers: a buffer like the leaf
+# buffer of the nearest register that the same port clocks through buffers
+# alone, driven from that leaf buffer's input. The SRAM's clock pin is about
+# 40 times a register's, so it gets a buffer of its own to keep the leaf's slew.
+set registers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^S?DF} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  lappend registers [list [$inst getLocation] $net]
+}
+set ports {}
+dict for {name port} $sram_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach register $registers {
+    lassign $register location net
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance >= $best_distance} continue
+    if {![dict exists $ports [$net getName]]} {
+      dict set ports [$net getName] [clock_port $net]
+    }
+    if {[dict get $ports [$net getName]] ne $port} continue
+    set best $net
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "clock tree: no register net of $port near $name"
+  }
+  set leaf [lindex [lmap iterm [$best getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+  set parent [[$leaf findITerm A] getNet]
+  $pin connect $parent
+  set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $name/clk] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram]
+  puts [format "flow: %s clock from %s beside leaf %s, nearest register %.1f um away" \
+    $name [get_full_name $buffer] [$leaf getName] [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+
+# Time against the built tree: the port budgets now count from the registers'
+# mean clock arrival at each corner
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Pad the root with buffers up to the target, since the tree alone comes out
+# a few tens of ps apart from run to run
+set mean [mean_clock_arrival clk SS]
+for {set pad 0} {$mean < $clock_latency_target - $clock_pad_step / 2 && $pad < 8} {incr pad} {
+  insert_buffer -buffer_cell $clock_pad_buffer -net [get_nets -of_objects [get_ports clk]] \
+    -buffer_name clkbuf_pad -net_name clknet_pad
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk SS]
+}
+detailed_placement
+puts [format "flow: clk reaches the registers at %.1f ps on average at SS after %d pad buffers, target %.1f +- %.1f ps" \
+  $mean $pad $clock_latency_target $clock_latency_tolerance]
+set reports $build/reports
+report_clock_skew -digits 1 > $reports/clock_skew.rpt
+report_clock_latency -digits 1 > $reports/clock_latency.rpt
+if {abs($mean - $clock_latency_target) > $clock_latency_tolerance} {
+  error "clock tree: the mean arrival of clk is off its target"
+}
+
+# Turn off the repair of nets that neighbours disturb, which no limit asks for
+set_signoff_parts -noise_cures 0
+
+# Repair setup and hold at the slow and fast corners, then legalize
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+save_stage clock_tree
