@@ -171,6 +171,7 @@ top-route: $(TOP)/final.odb $(TOP)/final.gds
 # Bump map for the top's outline, written again only when the outline changes
 bump-map: $(TOP)/floorplan.odb
 	tclsh scripts/bump_map.tcl $(TOP)/floorplan.def 50 flow/mazurka/bumps.txt
+	python3 scripts/bump_sources.py flow/mazurka/bumps.txt signoff/mazurka.sources.toml
 
 # Floorplan and scan targets of a level: the starting utilization on its
 # floorplan, the rest on the DEF given. $(call check_level,LEVEL,DEF)

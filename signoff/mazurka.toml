@@ -1,5 +1,5 @@
 # Mazurka-GSS top level: sign-off configuration
-include = "signoff/mazurka.limits.toml"
+include = ["signoff/mazurka.limits.toml", "signoff/mazurka.sources.toml"]
 design = "design.json"
 patience = 3
 
