@@ -3,9 +3,8 @@ Mazurka-GSS integration notes
 
 Mazurka-GSS (``mazurka``) is one graph-search scheduler of the accelerator,
 delivered as a hard block that fills a strip between its dot-product array and
-the memory network. The block is a 5:1 rectangle, about 770 by 154 um as a
-first estimate. Its outline is fixed at RTL freeze, which has not happened
-yet, and the positions on this page can still move. The long south edge abuts
+the memory network. The block is a 5:1 rectangle of 831.6 by 166.32 um, fixed
+at RTL freeze. The long south edge abuts
 the dot-product array, the long north edge faces the memory network, and the
 west edge takes the host queue manager, the register port and scan. The
 formats and protocols at the ports are specified in the interface
@@ -15,18 +14,22 @@ Pins
 ----
 
 Each output is driven from a register and each input goes to a register,
-with only buffers between. The x and y ranges below are those of the first
-outline, with the origin at the lower-left corner of the die.
+with only buffers between. The ranges below are those of the routed block
+(run ``signoff-mazurka-cf15c05``), with the origin at the lower-left corner
+of the die.
 
-=====  ======================================  ======  =================
+=====  ======================================  ======  ======================
 Edge   Ports                                   Layer   Range (um)
-=====  ======================================  ======  =================
-South  ``dreq_*``, ``dret_*``, ``clk``,        M5      x 308.5 to 461.5
-       ``rst_n``
-North  ``m_axi_*``                             M5      x 308.5 to 461.5
-West   ``qcmd_*``, ``qres_*``, ``csr_*``,      M4, M6  y 0 to 20 and
-       ``csr_clk``, ``csr_rst_n``, ``scan_*``          134 to 154
-=====  ======================================  ======  =================
+=====  ======================================  ======  ======================
+South  ``dret_*``                              M5      x 320.3 to 511.2
+South  ``dreq_*``                              M5      x 378.0 to 452.4
+South  ``clk``, ``rst_n``                      M5      x 320.8 and 371.0
+North  ``m_axi_*``                             M5      x 320.3 to 511.2
+West   ``qcmd_*``                              M4      y 145.7 to 152.0
+West   ``qres_*``                              M4      y 3.4 to 9.6
+West   ``scan_*``                              M4      y 9.7 to 13.5
+West   ``csr_*``, ``csr_clk``, ``csr_rst_n``   M4      y 13.6 to 20.9
+=====  ======================================  ======  ======================
 
 No pin stands on the east edge. The block uses all metal layers up to M9
 (signals up to M7, and its supply grid on M8 and M9), and you cannot route
@@ -43,10 +46,13 @@ insertion delay, and the top tree reaches each slice clock pin earlier by
 that delay, so the slices are balanced inside the block. You see one clock
 pin with the insertion delay of the whole block.
 
-The slice insertion delay is not measured yet. It will be stated in the
-timing views of the slice, one Liberty view a corner, and the insertion delay
-of the whole block at ``clk`` will be stated in the same way in the timing
-views of the block. The port budgets
+The slice tree is built to a mean register arrival of 250 ps at SS, and the
+timing views of the slice state its clock path from the ``clk`` pin: 214 to
+240 ps at SS, 162 to 181 ps at TT and 131 to 150 ps at FF, at a clock slew of
+20 ps. The top tree reaches the four slice clock pins at 207 to 256 ps at SS,
+and the registers of the top at a mean of 450 ps. The timing views of the
+block state its insertion delay at ``clk`` in the same way: a mean register
+arrival of 427, 325 and 268 ps at SS, TT and FF. The port budgets
 below count from the mean arrival of the clock at the registers of the
 block, so your tree must bring the clock to the registers of the neighbors
 at that arrival, with the latency taken from those views.
@@ -144,15 +150,31 @@ SPEF         parasitics of the top and of the slice, one file a corner
 SDC          constraints of the modes ``func`` and ``shift``
 ===========  ==================================================================
 
-Not yet available
------------------
+Open items
+----------
 
-No view has been built yet, and these items are open:
+Both levels are routed and streamed, and the views above are built by
+``make handoff``. The RTL was frozen at commit ``09b6891``, which fixes the
+outline at 831.6 x 166.32 um (138,312 um2) for the block and 155.088 x 124.2
+um for the slice. These items are still open:
 
-* the outline and the pin positions, fixed at RTL freeze
-* the insertion delay of the slice and of the block, from the timing views
-* the bump map, from the first run of the grid scripts
-* the peak power and the IR drop of the top and of each slice placement
-* the length of each scan chain, and whether it inverts its data, known
-  once the chains are stitched
-* a sign-off result at either level
+* the static drop of the top and of each slice placement fed from the bumps
+  is not yet within its limit, and the sign-off results in the README say
+  where it stands
+* the top has about 15,800 hold buffers on its inputs, because the input
+  budgets have a minimum delay of 0 ps against a clock tree of 450 ps
+
+Scan chains, counted at the pins of the block:
+
+=====================  =====================  =========  ==================
+Bits                   Clock                  Length     Data at scan_out
+=====================  =====================  =========  ==================
+0 to 15 (slices)       ``clk``                2,128 to   as shifted in
+                                              2,131
+16 and 17              ``clk``                3,363      inverted
+18                     ``clk``                3,362      as shifted in
+19                     ``csr_clk``            125        inverted
+=====================  =====================  =========  ==================
+
+Each slice chain holds 2,124 to 2,127 flops of the slice and four registers
+of the top, two on each side of the slice.
