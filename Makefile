@@ -237,8 +237,8 @@ drop:
 	tclsh scripts/placement_drop.tcl $(BUILD)/signoff/search_slice $(BUILD)/signoff/mazurka
 
 # Whole sign-off: every level to GDS, then sign-off of the slice and the top,
-# flat timing, the floorplan checks on the final layouts and the drop of each
-# placement. It goes on past a failure and lists what failed.
+# flat timing, the floorplan checks on the final layouts, the drop of each
+# placement and the project's own checks on the final netlists. It goes on past a failure and lists what failed.
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -253,6 +253,7 @@ signoff:
 	step slice-check $(MAKE) --no-print-directory final-check-search_slice; \
 	step top-check $(MAKE) --no-print-directory final-check-mazurka; \
 	step drop $(MAKE) --no-print-directory drop; \
+	step verify $(MAKE) --no-print-directory verify; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -164,17 +164,20 @@ um for the slice. These items are still open:
 * the top has about 15,800 hold buffers on its inputs, because the input
   budgets have a minimum delay of 0 ps against a clock tree of 450 ps
 
-Scan chains, counted at the pins of the block:
+Scan chains, counted at the pins of the block, as the scan shift check found
+them on the final netlist (run ``verify-cf15c05``):
 
-=====================  =====================  =========  ==================
-Bits                   Clock                  Length     Data at scan_out
-=====================  =====================  =========  ==================
-0 to 15 (slices)       ``clk``                2,128 to   as shifted in
-                                              2,131
-16 and 17              ``clk``                3,363      inverted
-18                     ``clk``                3,362      as shifted in
-19                     ``csr_clk``            125        inverted
-=====================  =====================  =========  ==================
+=====================  ===========  =========  ==================
+Bits                   Clock        Length     Data at scan_out
+=====================  ===========  =========  ==================
+0 to 2, 4 to 6, 8 to   ``clk``      2,131      inverted
+10, 12 to 14
+3, 7, 11, 15           ``clk``      2,128      as shifted in
+16 and 17              ``clk``      3,363      inverted
+18                     ``clk``      3,362      as shifted in
+19                     ``csr_clk``  125        inverted
+=====================  ===========  =========  ==================
 
-Each slice chain holds 2,124 to 2,127 flops of the slice and four registers
+Bits 0 to 15 are the chains of the slices, four a slice in order from
+``u_slice0``. Each holds 2,124 or 2,127 flops of the slice and four registers
 of the top, two on each side of the slice.

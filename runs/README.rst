@@ -36,3 +36,37 @@ beside this table for each run that decided something.
        (27 of 30 each), slice placed and proved equal, early sign-off of
        both levels, floorplan and scan check
      - 
+   * - ``coverage-8addd99``
+     - ``signoff run signoff/LEVEL.toml --only coverage`` at both levels, on
+       the tree of ``8addd99``
+     - lines and branches: slice 100% and 99.1%, top 99.8% and 98.9%, no
+       exclusion
+     - ``first-pass.rst``
+   * - ``ci-7bfd9be``
+     - ``.ci/run`` with an empty ``HOME``, at ``7bfd9be``
+     - every step passed in 23 min 41 s, on a machine busy with two other
+       runs
+     - 
+   * - ``signoff-slice-7bfd9be``
+     - ``signoff run signoff/search_slice.toml --record`` at ``7bfd9be``
+     - SIGNOFF PASS, 27 checks passed
+     - ``first-pass.rst``
+   * - ``verify-cf15c05``
+     - ``make verify`` on the final netlists of ``cf15c05``
+     - every check passed: hit 8 cycles, merge 36, reset, BIST of all 22
+       SRAMs with and without faults, all 24 chains shift
+     - ``first-pass.rst``
+   * - ``signoff-mazurka-prefreeze``
+     - ``signoff run signoff/mazurka.toml`` on the routed top built from the
+       RTL just before the freeze
+     - SIGNOFF FAIL: setup +172 / +304 / +352 ps and hold +27.0 / +18.2 /
+       +4.9 ps at SS / TT / FF passed; gatesim, structure, crossings, ir,
+       drc, levels and record failed
+     - ``first-pass.rst``
+   * - ``signoff-mazurka-cf15c05``
+     - ``signoff run signoff/mazurka.toml --record`` at ``cf15c05``, still
+       running when the commit with its figures was made
+     - structure, crossings, slack, equiv, rtl, lvs, routing, power and
+       mutants passed; gatesim (12 of 24) and ir (2.59% and 2.78% against
+       1.8%) failed; drc, the remaining checks and the verdict were not known
+     - ``first-pass.rst``
