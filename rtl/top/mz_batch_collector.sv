@@ -75,14 +75,19 @@ module mz_batch_collector (
   assign out_batch = entry_batch[read_index];
   assign out_ids   = entry_ids[read_index];
 
-  // Check only after a reset, since the state is random before the first one
-  bit reset_seen;
+  // Check only after a whole reset. At power-up the reset pipeline can show a
+  // short low pulse from its own random state, so the checks wait for four low
+  // cycles in a row.
+  bit [2:0] reset_low;
+  logic     reset_seen;
 
-  initial reset_seen = 1'b0;
+  initial reset_low = 3'd0;
+
+  assign reset_seen = (reset_low == 3'd4);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (!reset_seen) begin
+      reset_low <= rst_n ? 3'd0 : reset_low + 3'd1;
     end
   end
 
