@@ -285,29 +285,14 @@ routed-picture: $(SLICE)/final.odb $(TOP)/final.odb
 model:
 	sh model/murphi/run.sh
 
-# What CI runs, in a fresh folder, going on past a failure. The slice is
+# What CI runs, in a fresh folder, going on past a failure. Each level's
+# bench, mutants and coverage run beside the layout steps. The slice is
 # placed and reported, which stops on gaps in the constraints, and its
 # stitched global placement is proved against the RTL. The top is synthesized
 # only, for its early sign-off.
 CI_BUILD ?= $(BUILD)/ci_run
 ci:
-	@rm -rf $(CI_BUILD); mkdir -p $(CI_BUILD); failed=""; \
-	step() { name=$$1; shift; echo "ci: $$name"; start=$$SECONDS; \
-	  if "$$@"; then echo "ci: $$name passed ($$((SECONDS - start)) s)"; \
-	  else echo "ci: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
-	for level in search_slice mazurka; do \
-	  if step $$level-bench signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_BUILD)/signoff/$$level-bench; then \
-	    step $$level-mutants signoff run signoff/$$level.toml --only mutants --out $(CI_BUILD)/signoff/$$level-mutants; \
-	  else echo "ci: $$level-mutants not run, since the bench failed"; failed="$$failed $$level-mutants"; fi; \
-	done; \
-	step slice-flow $(MAKE) --no-print-directory BUILD=$(CI_BUILD) place; \
-	step slice-equiv $(MAKE) --no-print-directory BUILD=$(CI_BUILD) EQUIV_NETLIST=$(CI_BUILD)/search_slice/global.v ci-equiv; \
-	step slice-early signoff run signoff/search_slice.toml --early $(CI_BUILD)/search_slice/placed.def --out $(CI_BUILD)/signoff/search_slice-early; \
-	step top-synth $(MAKE) --no-print-directory BUILD=$(CI_BUILD) $(CI_BUILD)/mazurka/synth.v; \
-	step top-early signoff run signoff/mazurka.toml --early $(CI_BUILD)/mazurka/synth.v --out $(CI_BUILD)/signoff/mazurka-early; \
-	step slice-check $(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-check; \
-	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
-	echo "ci: every step passed"
+	@CI_BUILD=$(CI_BUILD) MAKE="$(MAKE)" scripts/ci.sh
 
 # Parts of CI on the slice alone
 .PHONY: ci-equiv ci-check
