@@ -63,7 +63,11 @@ Resets
 ``rst_n`` resets the core and ``csr_rst_n`` the register port. Both are
 active low and asynchronous at the pin, and each must be held low for at
 least four cycles of its clock. What each reset does at the ports is
-specified in the interface specification, section Resets. These are the
+specified in the interface specification, section Resets. Each reset is
+sampled by a two-flop synchronizer, and the core reset reaches the slices
+through one more register in the corridor, so the slices leave reset one
+cycle after the rest of the core. At power-up the outputs are undefined until
+the pin's low level has passed these three stages. These are the
 requirements on the neighbors.
 
 * The memory network and the dot-product array must be reset with the core.

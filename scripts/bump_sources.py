@@ -3,9 +3,9 @@
 
 import sys
 
-# Each bump lands on two M9 straps, 3.2 um either side of its centre, and
-# feeds them over 8 um above and below it
-STRAP_OFFSETS = (-3.2, 3.2)
+# Each bump lands on the four M9 straps of its column, at most 6.6 um either
+# side of its centre, and feeds them over 8 um above and below it
+STRAP_OFFSETS = (-6.6, -2.2, 2.2, 6.6)
 Y_OFFSETS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 

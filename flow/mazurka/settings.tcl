@@ -42,9 +42,16 @@ set strap_pair       0.312
 set strap_keepout    0.2
 set bump_pitch       50.0
 set bump_map         flow/mazurka/bumps.txt
-# M9 straps under each bump column: centres from its x, in um
-set bump_strap_width 1.6
-set bump_strap_offsets {-3.2 0.0 3.2}
+# M9 straps under each bump column: centres from its x, in um, across the
+# bump's 16 um footprint. The grid generator silently leaves out a strap that
+# stands closer than about its width plus 0.4 um to the one before, so the
+# four straps keep gaps of 2.4 um.
+set bump_strap_width 2.0
+set bump_strap_offsets {-6.6 -2.2 2.2 6.6}
+# M8 carries the supply sideways from each bump column, 50 um each way, and
+# sets most of the static drop, so its straps are wide
+set m8_strap_width   1.6
+set m8_strap_spacing 1.1
 set tap_distance     25
 set tap_cell         TAPCELL_ASAP7_75t_R
 
@@ -65,7 +72,9 @@ set clock_max_skew   25
 set clock_max_slew   60
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_latency_target    400
+# The tree spans the whole die, and its mean arrival at SS came out between
+# 434 and 481 ps over the builds, so the target sits in that range
+set clock_latency_target    450
 set clock_latency_tolerance 80
 set clock_pad_buffer   BUFx6f_ASAP7_75t_L
 set clock_pad_step     20
