@@ -3,9 +3,47 @@
 source flow/setup.tcl
 open_stage scan_swap
 
-# Build the grid and check that every supply pin reaches it
+# Build the grid
 source flow/$level/power_grid.tcl
 pdngen
+
+# Take off the M4 to M5 vias within 0.2 um of an SRAM's side edges. There a
+# via's M4 pad comes within 40 nm of the wire on the SRAM's signal pin beside
+# it, closer than the deck's M4 end-to-end spacing, which the router does not
+# know. Each supply pin keeps the vias further in.
+set block [ord::get_db_block]
+set reach [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_masters} {
+    lappend macros [$inst getBBox]
+  }
+}
+set edge_vias {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} continue
+      foreach box $macros {
+        if {[$sbox yMin] < [$box yMin] || [$sbox yMax] > [$box yMax]} continue
+        if {[$sbox xMin] < [$box xMin] + $reach || [$sbox xMax] > [$box xMax] - $reach} {
+          if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax]} {
+            lappend edge_vias $sbox
+            break
+          }
+        }
+      }
+    }
+  }
+}
+foreach sbox $edge_vias {
+  odb::dbSBox_destroy $sbox
+}
+puts "flow: [llength $edge_vias] M4 to M5 vias taken off the side edges of [llength $macros] SRAMs"
+
+# Check that every supply pin reaches the grid
 check_power_grid -net VDD
 check_power_grid -net VSS
 
