@@ -293,9 +293,10 @@ The die is a 5:1 rectangle. From west to east stand ``u_slice0``,
 ``u_slice1``, the region of the shared top, ``u_slice2`` and ``u_slice3``,
 with a corridor of the top along the whole north edge and another along the
 whole south edge. The east slices are mirrored about the vertical axis, so
-that the same slice edge faces the top region. The outline is fixed at RTL
-freeze, which has not happened yet. All sizes in this section are first
-estimates.
+that the same slice edge faces the top region. The outline was fixed at RTL
+freeze, commit ``09b6891``: the die is 831.6 x 166.32 um (138,312 um2), and
+the slice 155.088 x 124.2 um at a starting utilization of 53.9%. The sizes
+below are the first estimates, each followed by what was measured.
 
 Slice
 ~~~~~
@@ -382,9 +383,10 @@ take 4 x 149 + 153 = 749 um. A channel of 10.5 um between ``u_slice0`` and
 and the north-south routes of the top, within the 12 um limit. The die is
 then 770 by 154 um, 5.0 to 1.
 
-With the measured slice of 155.952 x 124.2 um, the floorplan script derives a
-die of 831.6 x 166.32 um (5.0 to 1, 138,312 um2), with corridors of 21.06 um,
-channels of 9.9 um and a top region 187.8 um wide (run ``place-6cd2f0a``).
+With the slice of 155.088 x 124.2 um of the frozen RTL, the floorplan script
+derives a die of 831.6 x 166.32 um (5.0 to 1, 138,312 um2), with corridors of
+21.06 um, channels of 9.94 um and a top region 191.2 um wide (floorplan of
+commit ``a9ac0ac``).
 The table below keeps the first estimate; the script places every region
 from the slice size and the settings, not from this table.
 
@@ -520,6 +522,17 @@ vertical axis, one slice grid fits all four placements. The slice grid ends on
 its M6 straps. The bump map is a file of the project, written by the grid
 scripts, and the sign-off configuration of the top takes its feed points from
 it, within the footprint of each bump.
+
+On the frozen outline the array has 16 columns of three bumps, so each
+rail's columns stand 100 um apart and M8 carries the supply up to 50 um
+sideways. With M8 straps as wide as the slice's M6 straps (0.288 um) the top
+dropped 2.59% on VDD and 2.78% on VSS. The M8 straps are now 1.6 um wide at
+the same pitch, and each bump column has four M9 straps of 2 um across its
+footprint, which brought the top's drop to 1.31% and 0.97% (run
+``ir-a9ac0ac``). The wide M8 straps cannot both lie over the slice's M6
+straps, which stand 0.384 um apart. Each M8 VSS strap lies over a slice VSS
+strap, and each VDD via stack steps 1.37 um along M7 to the slice's VDD
+strap. The floorplan check allows a step of at most 1.5 um.
 
 Static drop scales with current, so the limit of 3% at 1.25 times peak power
 is 3 / 1.25 = 2.4% at peak power. It is shared between the levels, because

@@ -163,6 +163,7 @@ check "signal routing layers" [expr {[string match *-$top_routing $routing_layer
 set top_supply 0
 set strap_layer [dict get {search_slice M6 mazurka M8} $level]
 set strap_rows {}
+set strap_spans {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
@@ -172,6 +173,9 @@ foreach net [$block getNets] {
       set top_supply [expr {max($top_supply, $level_number)}]
       if {[[$box getTechLayer] getName] eq $strap_layer && [$net getName] eq "VDD"} {
         lappend strap_rows [$box yMin]
+      }
+      if {[[$box getTechLayer] getName] eq $strap_layer} {
+        dict lappend strap_spans [$net getName] [list [$box yMin] [$box yMax]]
       }
     }
   }
@@ -212,21 +216,42 @@ if {$level eq "mazurka"} {
   }
   check "slice pins on M5 tracks" [expr {$off_track == 0}] "$off_track pins off the 0.048 um grid at 0.012"
 
-  # The M8 straps must lie over the slices' M6 strap pins
+  # Each M8 strap must stand over or beside the slice's M6 strap of its net,
+  # so that a via stack from M8 to a slice steps along M7 by 1.5 um at most.
+  # The M8 straps are wider than the slice's, so only one net can lie exactly
+  # over its M6 strap.
   set slice_master [[lindex $slices 0] getMaster]
-  set slice_offsets {}
-  foreach mpin [[$slice_master findMTerm VDD] getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq "M6"} {
-        lappend slice_offsets [format %.3f [expr {fmod([um [$box yMin]], $strap_pitch)}]]
+  set slice_y [[[lindex $slices 0] getBBox] yMin]
+  set pitch [expr {round($strap_pitch * $::dbu)}]
+  set step_limit 1.5
+  foreach net_name {VDD VSS} {
+    set slice_span {}
+    foreach mpin [[$slice_master findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          set pin_low [expr {[$box yMin] % $pitch}]
+          set slice_span [list $pin_low [expr {$pin_low + [$box yMax] - [$box yMin]}]]
+        }
       }
     }
+    set steps {}
+    lassign $slice_span pin_low pin_high
+    foreach span [dict get $strap_spans $net_name] {
+      lassign $span low high
+      set low [expr {$low - $slice_y}]
+      set high [expr {$high - $slice_y}]
+      # Nearest copy of the slice strap, one pitch up or down at most
+      set base [expr {$low - ($low % $pitch)}]
+      set gap {}
+      foreach shift [list [expr {$base - $pitch}] $base [expr {$base + $pitch}]] {
+        lappend gap [expr {max(0, $pin_low + $shift - $high, $low - $pin_high - $shift)}]
+      }
+      lappend steps [tcl::mathfunc::min {*}$gap]
+    }
+    set step [um [tcl::mathfunc::max {*}$steps]]
+    check "M8 straps beside the slices' M6 straps, $net_name" [expr {$step <= $step_limit}] \
+      [format "M7 step %.3f um, at most %.1f" $step $step_limit]
   }
-  set slice_y [um [[[lindex $slices 0] getBBox] yMin]]
-  set top_offsets [lsort -unique [lmap y $strap_rows { format %.3f [expr {fmod([um $y] - $slice_y + 100 * $strap_pitch, $strap_pitch)}] }]]
-  set slice_offsets [lsort -unique $slice_offsets]
-  check "M8 straps over the slices' M6 straps" [expr {$top_offsets eq $slice_offsets}] \
-    "offsets in the slice: M8 $top_offsets, slice M6 $slice_offsets"
 
   set region_left [[[lindex $slices 1] getBBox] xMax]
   set region_right [[[lindex $slices 2] getBBox] xMin]
