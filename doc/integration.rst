@@ -15,7 +15,7 @@ Pins
 
 Each output is driven from a register and each input goes to a register,
 with only buffers between. The ranges below are those of the routed block
-(run ``signoff-mazurka-cf15c05``), with the origin at the lower-left corner
+(layout of commit ``bc1145a``), with the origin at the lower-left corner
 of the die.
 
 =====  ======================================  ======  ======================
@@ -49,10 +49,10 @@ pin with the insertion delay of the whole block.
 The slice tree is built to a mean register arrival of 250 ps at SS, and the
 timing views of the slice state its clock path from the ``clk`` pin: 214 to
 240 ps at SS, 162 to 181 ps at TT and 131 to 150 ps at FF, at a clock slew of
-20 ps. The top tree reaches the four slice clock pins at 207 to 256 ps at SS,
-and the registers of the top at a mean of 450 ps. The timing views of the
+20 ps. The top tree reaches the four slice clock pins at 204 to 239 ps at SS,
+and the registers of the top at a mean of 442 ps. The timing views of the
 block state its insertion delay at ``clk`` in the same way: a mean register
-arrival of 427, 325 and 268 ps at SS, TT and FF. The port budgets
+arrival of 442, 332 and 270 ps at SS, TT and FF. The port budgets
 below count from the mean arrival of the clock at the registers of the
 block, so your tree must bring the clock to the registers of the neighbors
 at that arrival, with the latency taken from those views.
@@ -157,19 +157,20 @@ SDC          constraints of the modes ``func`` and ``shift``
 Open items
 ----------
 
-Both levels are routed and streamed, and the views above are built by
-``make handoff``. The RTL was frozen at commit ``09b6891``, which fixes the
+Both levels are routed, streamed and signed off (runs
+``signoff-slice-bc1145a`` and ``signoff-mazurka-df4af27``), and the views
+above are built by ``make handoff``. The RTL was frozen at commit ``09b6891``, which fixes the
 outline at 831.6 x 166.32 um (138,312 um2) for the block and 155.088 x 124.2
-um for the slice. These items are still open:
+um for the slice. The one later RTL change, at commit ``546dadf``, arms the
+simulation checks after a whole reset and leaves the netlists unchanged.
+These items are still open:
 
-* the static drop of the top and of each slice placement fed from the bumps
-  is not yet within its limit, and the sign-off results in the README say
-  where it stands
-* the top has about 15,800 hold buffers on its inputs, because the input
-  budgets have a minimum delay of 0 ps against a clock tree of 450 ps
+* the top has 9,265 hold buffers in its final netlist at commit
+  ``bc1145a``, because the input budgets have a minimum delay of 0 ps
+  against a clock tree of about 450 ps
 
 Scan chains, counted at the pins of the block, as the scan shift check found
-them on the final netlist (run ``verify-cf15c05``):
+them on the final netlist (run ``verify-bc1145a``):
 
 =====================  ===========  =========  ==================
 Bits                   Clock        Length     Data at scan_out

@@ -386,7 +386,7 @@ then 770 by 154 um, 5.0 to 1.
 With the slice of 155.088 x 124.2 um of the frozen RTL, the floorplan script
 derives a die of 831.6 x 166.32 um (5.0 to 1, 138,312 um2), with corridors of
 21.06 um, channels of 9.94 um and a top region 191.2 um wide (floorplan of
-commit ``a9ac0ac``).
+commit ``f695313``).
 The table below keeps the first estimate; the script places every region
 from the slice size and the settings, not from this table.
 
@@ -529,7 +529,7 @@ sideways. With M8 straps as wide as the slice's M6 straps (0.288 um) the top
 dropped 2.59% on VDD and 2.78% on VSS. The M8 straps are now 1.6 um wide at
 the same pitch, and each bump column has four M9 straps of 2 um across its
 footprint, which brought the top's drop to 1.31% and 0.97% (run
-``ir-a9ac0ac``). The wide M8 straps cannot both lie over the slice's M6
+``ir-f695313``). The wide M8 straps cannot both lie over the slice's M6
 straps, which stand 0.384 um apart. Each M8 VSS strap lies over a slice VSS
 strap, and each VDD via stack steps 1.37 um along M7 to the slice's VDD
 strap. The floorplan check allows a step of at most 1.5 um.

@@ -70,3 +70,67 @@ beside this table for each run that decided something.
        mutants passed; gatesim (12 of 24) and ir (2.59% and 2.78% against
        1.8%) failed; drc, the remaining checks and the verdict were not known
      - ``first-pass.rst``
+   * - ``gatesim-546dadf``
+     - ``signoff run signoff/mazurka.toml --only gatesim`` on the tree of
+       ``546dadf``, with the final netlist of ``cf15c05``
+     - all 24 gate-level runs passed, from random starts and all ones
+     - ``top-signoff.rst``
+   * - ``ci-82d6fb3``
+     - ``.ci/run`` with an empty ``HOME``, at ``82d6fb3``
+     - every step passed in 10 min 26 s, coverage included, with the levels
+       side by side
+     - 
+   * - ``ir-f695313``
+     - ``signoff run signoff/mazurka.toml --only ir`` on the top built at
+       ``f695313``
+     - static drop 1.31% on VDD and 0.97% on VSS, against 1.8%
+     - ``top-signoff.rst``
+   * - ``signoff-slice-f695313``
+     - ``signoff run signoff/search_slice.toml --record`` at ``f695313``
+     - SIGNOFF PASS, 27 checks passed
+     - ``top-signoff.rst``
+   * - ``signoff-mazurka-f695313``
+     - ``signoff run signoff/mazurka.toml --record`` at ``f695313``
+     - SIGNOFF FAIL: 28 checks passed, DRC failed on 8 markers of M4.S.2
+       inside ``u_slice2``
+     - ``top-signoff.rst``
+   * - ``signoff-slice-bc1145a``
+     - ``signoff run signoff/search_slice.toml --record`` at ``bc1145a``
+     - SIGNOFF PASS, 27 checks passed
+     - ``top-signoff.rst``
+   * - ``verify-bc1145a``
+     - ``make verify`` on the final netlists of ``bc1145a``
+     - every check passed: hit 8 cycles, merge 36, reset, BIST of all 22
+       SRAMs with and without faults, all 24 chains shift
+     - ``top-signoff.rst``
+   * - ``flat-bc1145a``
+     - ``make flat`` on the final layouts of ``bc1145a``
+     - every item passed: setup +127.5 ps at SS, hold +8.2 ps at FF
+     - ``top-signoff.rst``
+   * - ``check-df4af27``
+     - ``make final-check-search_slice final-check-mazurka`` on the final
+       layouts of ``bc1145a``, with the check of ``df4af27``
+     - every check passed; SLVT 1.9% of the slice's cells and 0.8% of the
+       top's
+     - ``top-signoff.rst``
+   * - ``handoff-bc1145a``
+     - ``make handoff`` on the final layouts of ``bc1145a``
+     - GDS, LEF, Liberty at three corners, netlist, SPEF at three corners
+       and both SDCs of each level in ``build/handoff``, 609 MB
+     - 
+   * - ``signoff-mazurka-df4af27``
+     - ``signoff run signoff/mazurka.toml --record`` at ``df4af27``, on the
+       layout of ``bc1145a``
+     - SIGNOFF PASS, 29 checks passed: setup +140.2 ps and hold +8.7 ps at
+       worst, drop 1.32% and 1.19%, DRC clean in 286 of 1,428 windows
+     - ``top-signoff.rst``
+   * - ``drop-df4af27``
+     - ``make drop`` on the reports of ``signoff-slice-bc1145a`` and
+       ``signoff-mazurka-df4af27``
+     - every placement passed, at most 1.83% at 1.25 times peak power
+       (``u_slice3``, VDD), against 3%
+     - ``top-signoff.rst``
+   * - ``ci-df4af27``
+     - ``.ci/run`` with an empty ``HOME``, at ``df4af27``
+     - every step passed in 13 min 1 s, beside the whole sign-off of the top
+     - 

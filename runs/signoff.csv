@@ -1,4 +1,22 @@
 name,figure,value
+mazurka,bench_distances_per_cycle,0.853
+mazurka,bench_merge_cycles,35
+mazurka,bench_peak_end_ns,3520
+mazurka,bench_peak_start_ns,2880
+mazurka,bench_unpadded_distances_per_cycle,0.764
+mazurka,cell_area_um2,7574.54
+mazurka,core_area_um2,138312
+mazurka,die_area_um2,138312
+mazurka,excepted_endpoints,1004
+mazurka,exceptions,14
+mazurka,hold_slack_ns,0.00867
+mazurka,max_delays_ns,29.5
+mazurka,period_ns,1.25
+mazurka,power_mw,191.094
+mazurka,setup_slack_ns,0.14021
+mazurka,synth_cells,34292
+mazurka,timed_endpoints,45814
+mazurka,wire_length_um,692497
 search_slice,bench_distances_per_cycle,0.853
 search_slice,bench_merge_cycles,35
 search_slice,bench_peak_end_ns,3520
