@@ -159,11 +159,11 @@ Open items
 
 Both levels are routed, streamed and signed off (runs
 ``signoff-slice-bc1145a`` and ``signoff-mazurka-df4af27``), and the views
-above are built by ``make handoff``. The RTL was frozen at commit ``09b6891``, which fixes the
-outline at 831.6 x 166.32 um (138,312 um2) for the block and 155.088 x 124.2
-um for the slice. The one later RTL change, at commit ``546dadf``, arms the
-simulation checks after a whole reset and leaves the netlists unchanged.
-These items are still open:
+above are built by ``make handoff``. The RTL was frozen at commit
+``09b6891``, which fixes the outline at 831.6 x 166.32 um (138,312 um2) for
+the block and 155.088 x 124.2 um for the slice. The one later RTL change, at
+commit ``546dadf``, arms the simulation checks after a whole reset and leaves
+the netlists unchanged. This item is still open:
 
 * the top has 9,265 hold buffers in its final netlist at commit
   ``bc1145a``, because the input budgets have a minimum delay of 0 ps
