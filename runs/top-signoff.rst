@@ -29,7 +29,8 @@ Each module's checks now arm after four low reset cycles in a row, which a
 power-up pulse cannot give (commit ``546dadf``). The synthesized netlists are
 unchanged. Run ``gatesim-546dadf`` (``signoff run signoff/mazurka.toml
 --only gatesim`` on that tree) passed all 24 runs on the top's final
-netlist, and the slice's bench and gate-level runs passed too.
+netlist. Its one failing item was the pending row of these runs, which then
+left the list. The slice's bench and gate-level runs passed too.
 
 Static drop of the top
 ----------------------
@@ -67,9 +68,11 @@ After the grid change the top's tree came out with a mean register arrival of
 481 ps at SS, 1 ps beyond the stage's tolerance of 400 +- 80 ps, where earlier
 builds gave 434 ps. The tree spans the whole die, and its mean moves by tens
 of picoseconds between placements. The target is now 450 ps, inside the
-range that the builds gave. The final layout reaches the registers at 442,
-332 and 270 ps at SS, TT and FF, and the four slice clock pins at 204 to
-239 ps at SS, as a session on the final layout read them.
+range that the builds gave. The timing views of the final layout state a
+mean register arrival of 442, 332 and 270 ps at SS, TT and FF, and sign-off's
+clock check reads 457, 344 and 280 ps. The top's tree reaches the four slice
+clock pins at 204 to 239 ps at SS, as a timing session on the final layout
+read them.
 
 DRC inside the slices
 ---------------------
