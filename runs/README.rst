@@ -134,3 +134,10 @@ beside this table for each run that decided something.
      - ``.ci/run`` with an empty ``HOME``, at ``df4af27``
      - every step passed in 13 min 1 s, beside the whole sign-off of the top
      - 
+   * - ``make-signoff-fa7f34c``
+     - ``make signoff`` at ``fa7f34c``
+     - every step passed in 74 min: SIGNOFF PASS at both levels, with the
+       figures of ``signoff-slice-bc1145a`` and ``signoff-mazurka-df4af27``;
+       flat timing, the floorplan checks, the drop of each placement and
+       the own checks passed; the layout stages were already built
+     - 
