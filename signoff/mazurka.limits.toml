@@ -86,3 +86,8 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_distances_per_cycle"
 min = 0.8
+
+# Outline fixed at RTL freeze: 831.6 x 166.32 um, a 5:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 138312.0

@@ -28,3 +28,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.040]
+
+# Outline fixed at RTL freeze: 155.088 x 124.2 um, at the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19262.0
