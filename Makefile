@@ -231,6 +231,20 @@ flat: $(SLICE)/final.odb $(TOP)/final.odb
 	done; \
 	if [ $$failed -ne 0 ]; then echo "flat: failed"; exit 1; fi
 
+# Hold cells of each level by the class of path that they pad, in both modes
+# at the fast corner, which sets hold
+.PHONY: hold-census
+hold-census: $(SLICE)/final.odb $(TOP)/final.odb
+	@mkdir -p $(BUILD)/census; failed=0; \
+	for run in search_slice-func search_slice-shift mazurka-func mazurka-shift; do \
+	  CENSUS_BUILD=$(BUILD) CENSUS_LEVEL=$${run%-*} CENSUS_MODE=$${run#*-} CENSUS_CORNER=FF \
+	    $(OPENROAD) -no_splash -exit -threads 1 scripts/hold_census.tcl > $(BUILD)/census/$$run.log 2>&1 & \
+	done; wait; \
+	for run in search_slice-func search_slice-shift mazurka-func mazurka-shift; do \
+	  grep -E '^census:' $(BUILD)/census/$$run.log | grep -q 'census: class' || { echo "census: $$run gave no table, see $(BUILD)/census/$$run.log"; failed=1; }; \
+	  grep -E '^census:' $(BUILD)/census/$$run.log; \
+	done; exit $$failed
+
 # Drop of each slice placement, from both levels' sign-off runs
 .PHONY: drop
 drop:

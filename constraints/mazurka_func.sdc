@@ -37,12 +37,8 @@ set_max_delay 6250 -ignore_clock_latency -from [get_ports csr_rst_n] -to [get_cl
 # Hold has no meaning at the asynchronous reset's synchronizer in the core.
 set_false_path -hold -from [get_ports csr_rst_n] -to [get_clocks clk]
 
-# Scan enable
-if {![info exists ::scan_free] || !$::scan_free} {
-  # Hold scan_en low, as functional mode does. The layout flow sets scan_free to
-  # leave it free, so that placement and repair also see the shift paths.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable, low in functional mode
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads. The dot-product array is abutted, the other neighbors are further.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

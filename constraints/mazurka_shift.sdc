@@ -35,15 +35,14 @@ set_max_delay 12000 -ignore_clock_latency -from [get_ports csr_rst_n] -to [get_c
 # Hold has no meaning at the asynchronous reset's synchronizer in the core.
 set_false_path -hold -from [get_ports csr_rst_n] -to [get_clocks clk]
 
-# Shift mode keeps scan_en high for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
-# Port budgets of the shift mode. The register port, its reset and scan chain 19,
-# which is the register port's own, count from csr_clk, every other port from clk.
+# Port budgets of the shift mode. scan_en is left free, so that the shift
+# paths, the capture paths and the scan-enable tree are all timed. The
+# register port, its reset and scan chain 19, which is the register port's
+# own, count from csr_clk, every other port from clk.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival csr_clk]

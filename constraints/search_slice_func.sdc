@@ -15,12 +15,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# Scan enable
-if {![info exists ::scan_free] || !$::scan_free} {
-  # Hold scan_en low, as functional mode does. The layout flow sets scan_free to
-  # leave it free, so that placement and repair also see the shift paths.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable, low in functional mode
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads of the top's corridor registers
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

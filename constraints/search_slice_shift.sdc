@@ -15,14 +15,12 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# Shift mode keeps scan_en high for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads of the top's corridor registers
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets of the shift mode
+# Port budgets of the shift mode. scan_en is left free, so that the shift
+# paths, the capture paths and the scan-enable tree are all timed.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 2000 [all_inputs -no_clocks]

@@ -128,7 +128,6 @@ close $view_sdc
 # scan held off. Each corner has a session of its own, since a view written
 # with several corners loaded takes the slow clock-to-output at every corner.
 set ::clock_tree_built 1
-set scan_free 0
 read_sdc $build/abstract/view_$view.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/final_$view.spef

@@ -31,8 +31,7 @@ puts "flow: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 # adding to the SLVT share.
 # Clock wires are estimated on M5, where the tree is routed.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer
+build_clock_tree $clock_max_skew $clock_max_slew $clock_buffers $clock_root_buffer
 set_propagated_clock [all_clocks]
 
 # Clock port behind a net, through buffers and inverters only; empty behind a
@@ -105,8 +104,7 @@ detailed_placement
 # Time against the built tree: the port budgets now count from the registers'
 # mean clock arrival at each corner
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 
 # Pad the root with buffers up to the target, since the tree alone comes out
@@ -128,16 +126,86 @@ if {abs($mean - $clock_latency_target) > $clock_latency_tolerance} {
   error "clock tree: the mean arrival of clk is off its target"
 }
 
-# Turn off the repair of nets that neighbours disturb, which no limit asks for
-set_signoff_parts -noise_cures 0
+# Order each scan chain by clock leaf. The chains were stitched by location
+# before the tree, so a hop often joins two leaves far apart in the tree, and
+# its hold check then carries their skew and the derates of both branches.
+# Flops on one leaf net follow each other, the leaves in the order in which
+# the chain first reached them, and the chain's first and last flops stay.
+proc chain_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set next [chain_next [[$inst findITerm Y] getNet]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+set moved 0
+foreach {chain clock} $scan_chains {
+  set order {}
+  set next [chain_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$next ne ""} {
+    lappend order $next
+    set next [chain_next [[$next findITerm QN] getNet]]
+  }
+  set groups {}
+  foreach inst [lrange $order 1 end-1] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set new_order [concat [lindex $order 0] {*}[dict values $groups] [lindex $order end]]
+  for {set index 1} {$index < [llength $new_order]} {incr index} {
+    set inst [lindex $new_order $index]
+    set previous [[[lindex $new_order $index-1] findITerm QN] getNet]
+    set scan_pin [$inst findITerm SI]
+    if {[$scan_pin getNet] ne $previous} {
+      $scan_pin disconnect
+      $scan_pin connect $previous
+      incr moved
+    }
+  }
+  puts "flow: chain $chain of [llength $order] flops on [dict size $groups] clock leaves"
+}
+
+# Remove the buffers that fed only the scan pins that moved
+for {set pass 0} {$pass < 4} {incr pass} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  if {!$removed} break
+  puts "flow: removed $removed buffers left without loads"
+}
+puts "flow: $moved scan pins joined to a new neighbour"
+detailed_placement
+
+# Keep repair off crosstalk, which no limit asks for
+keep_repairs_off_crosstalk
 
 # Repair setup and hold at the slow and fast corners, then legalize
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_scenes
 save_stage clock_tree

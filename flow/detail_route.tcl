@@ -4,7 +4,6 @@ set ::env(FLOW_CORNERS) "SS FF"
 source flow/setup.tcl
 set ::clock_tree_built 1
 open_stage global_route
-set_propagated_clock [all_clocks]
 
 # Route on the tracks
 lassign [split $routing_layers -] bottom top

@@ -3,9 +3,7 @@
 set ::env(FLOW_CORNERS) "SS FF"
 source flow/setup.tcl
 set ::clock_tree_built 1
-set scan_free 0
 open_stage eco
-set_propagated_clock [all_clocks]
 
 # Write the layout and netlist before extraction, which drops the router's patches
 write_def $build/final.def
@@ -50,3 +48,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 puts [format "flow: final setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+report_scenes
+
+# Report the paths from scan_en, which shift mode alone times
+set_mode shift
+report_checks -path_delay min_max -from [get_ports scan_en] -format full_clock_expanded -digits 1 \
+  > $reports/final_scan_en.rpt
+foreach kit_corner $corners {
+  puts [format "flow: scan_en at %s setup slack %.1f ps, hold slack %.1f ps" $kit_corner \
+    [get_property [lindex [find_timing_paths -path_delay max -from [get_ports scan_en] -scenes shift_$kit_corner] 0] slack] \
+    [get_property [lindex [find_timing_paths -path_delay min -from [get_ports scan_en] -scenes shift_$kit_corner] 0] slack]]
+}
+set_mode func

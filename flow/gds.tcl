@@ -7,5 +7,5 @@ read_db $build/final.odb
 # block is left empty here and merged in afterwards
 set cells [lmap vt {L R SL} { expr {"$platform/gds/asap7sc7p5t_28_${vt}_220121a.gds"} }]
 set empty [join [concat {fakeram.*} $hardened_blocks] |]
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cells -allow_empty "^($empty)\$" $build/streamed.gds
+stream_gds $platform/KLayout/asap7.lyt $cells "^($empty)\$" $build/streamed.gds
 puts "flow: wrote $build/streamed.gds"

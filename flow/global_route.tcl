@@ -4,7 +4,6 @@ set ::env(FLOW_CORNERS) "SS FF"
 source flow/setup.tcl
 set ::clock_tree_built 1
 open_stage clock_tree
-set_propagated_clock [all_clocks]
 
 # Route the nets on the gcell grid, keeping a quarter of each layer in hand
 set_global_routing_layer_adjustment M2-[lindex [split $routing_layers -] 1] 0.25
@@ -16,7 +15,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt

@@ -2,8 +2,6 @@
 
 source flow/setup.tcl
 
-# Hold scan off, as sign-off does
-set scan_free 0
 open_stage detail_place
 estimate_parasitics -placement
 

@@ -5,6 +5,7 @@ set build    $::env(FLOW_BUILD)/$level
 set platform $::env(PLATFORM_DIR)
 
 set_thread_count $::env(FLOW_THREADS)
+source $::env(FLOW_HOOKS)
 
 # Read the kit at one corner, the slow one unless a timing view asks for
 # another. Stages after the clock tree take the slow and fast corners together.
@@ -15,15 +16,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-if {[llength $corners] > 1} {
-  define_corners {*}$corners
-}
+define_corners {*}$corners
+set corner_libs {}
 proc read_corner_liberty {corner file} {
-  if {[llength $::corners] > 1} {
-    read_liberty -corner $corner $file
-  } else {
-    read_liberty $file
-  }
+  dict lappend ::corner_libs $corner $file
+  read_liberty -corner $corner $file
 }
 foreach kit_corner $corners {
   foreach vt {LVT RVT SLVT} {
@@ -57,22 +54,53 @@ foreach block $hardened_blocks {
   }
 }
 
-# Leave scan_en free, so that placement and repair also time the shift paths
-set scan_free 1
-
 # Read a saved stage with its constraints
 proc open_stage {stage} {
-  global build level
+  global build
   read_db $build/$stage.odb
-  read_sdc constraints/${level}_func.sdc
-  if {$::scan_free} {
-    # scan_en is held low in functional mode and has a 10 ns shift cycle, so
-    # its own setup at the core clock is no path. Without this the repair
-    # chases it to every scan flop of the die. Its hold stays timed.
-    set_false_path -setup -from [get_ports scan_en]
-  }
+  read_modes
   source $::platform/setRC.tcl
   set_routing_layers -signal $::routing_layers -clock $::clock_layers
+}
+
+# Read the constraints of both modes, so that every repair times the scan
+# shift paths and scan_en too. Shift mode gets a scene at each corner of the
+# session, and functional mode stays the mode of commands.
+proc read_modes {} {
+  global level
+  read_sdc -mode func constraints/${level}_func.sdc
+  read_sdc -mode shift constraints/${level}_shift.sdc
+  if {![info exists ::shift_scenes]} {
+    foreach kit_corner $::corners {
+      define_scene shift_$kit_corner -mode shift -liberty [dict get $::corner_libs $kit_corner]
+    }
+    set ::shift_scenes 1
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach mode {shift func} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
+# Worst setup and hold of each scene
+proc report_scenes {} {
+  foreach scene [concat $::corners [lmap kit_corner $::corners { string cat shift_ $kit_corner }]] {
+    puts [format "flow: %s setup wns %.1f ps, hold wns %.1f ps" $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+}
+
+# Repair hold with the kit's RVT delay cells (HB*xp67) freed. One of them pads
+# a short path as much as three or four of the smallest buffers, but the
+# pattern that keeps weak drives out of the logic bars them everywhere else.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
 }
 
 # Save a stage

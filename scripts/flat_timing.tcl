@@ -44,7 +44,6 @@ foreach slice $slices {
 
 # Constraints of the mode, against the built trees of both levels
 set ::clock_tree_built 1
-set scan_free 0
 read_sdc constraints/mazurka_$mode.sdc
 set_propagated_clock [all_clocks]
 

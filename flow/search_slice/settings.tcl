@@ -53,6 +53,6 @@ set clock_latency_tolerance 15
 set clock_pad_buffer   BUFx6f_ASAP7_75t_L
 set clock_pad_step     20
 set setup_margin     10
-set hold_margin      10
+set hold_margin      5
 set eco_setup_margin 5
 set eco_hold_margin  5
