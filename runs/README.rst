@@ -1,143 +1,442 @@
 Runs
 ====
 
-Each run is named by what it ran and the commit it ran on. A record stands
-beside this table for each run that decided something.
+Each run is named by what it ran and the commit it ran on, and a record
+stands beside this table for each run that decided something. The table takes
+its figures from those records, from ``signoff.csv`` and from the runs'
+sign-off reports. WNS is the worst setup slack in mode ``func`` at SS, and
+the worst hold is the least hold slack in mode ``func`` over the corners that
+the run timed. Overflow is the number of global-route tracks over capacity
+after the router's last iteration, the DRC count is the number of markers
+that sign-off judged, and the area is that of the die, which the core fills.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Command
-     - Result
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC count
+     - Area (um2)
      - Record
    * - ``protocol-model``
-     - ``make model`` at ``bad9549``
-     - both cache models pass, 435,000 states in 178 s for the pipeline
+     - cache models
+     - model check
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
      - ``protocol-model.rst``
    * - ``bench-032a464``
-     - ``signoff run signoff/mazurka.toml --only lock,design,bench`` at
-       ``032a464`` (``RETURN_BATCHES`` = 2)
-     - bench 14 of 16 items, 0.900 distances a cycle; the two failures were
-       ready signals high in the third cycle of a core reset, against a
-       specification that said the second
+     - ``mazurka``
+     - RTL bench
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
      - ``bench.rst``
    * - ``bench-6cd2f0a``
-     - the same at ``6cd2f0a`` (``RETURN_BATCHES`` = 1)
-     - bench 16 of 16 items, 0.811 distances a cycle, merge 35 cycles
+     - ``mazurka``
+     - RTL bench
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
      - ``bench.rst``
    * - ``place-6cd2f0a``
-     - ``make place top-place check equiv`` at ``6cd2f0a``
-     - slice +76.9 ps, top -16.3 ps placed; equivalence proved; checks pass
+     - ``search_slice``
+     - detailed placement [#placed]_
+     - +76.9
+     - 0
+     - +7.2
+     - [#placed]_
+     - [#placed]_
+     - 19,369
+     - ``placement.rst``
+   * - ``place-6cd2f0a``
+     - ``mazurka``
+     - detailed placement [#placed]_
+     - -16.3
+     - -32.3
+     - +6.6
+     - [#placed]_
+     - [#placed]_
+     - 138,312
      - ``placement.rst``
    * - ``ci-25ed18b``
-     - ``.ci/run`` with an empty ``HOME``, at ``25ed18b``
-     - every step passed in 21 min 4 s: bench and mutants at both levels
-       (27 of 30 each), slice placed and proved equal, early sign-off of
-       both levels, floorplan and scan check
-     - 
+     - both
+     - slice placed, early sign-off
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#norecord]_
    * - ``coverage-8addd99``
-     - ``signoff run signoff/LEVEL.toml --only coverage`` at both levels, on
-       the tree of ``8addd99``
-     - lines and branches: slice 100% and 99.1%, top 99.8% and 98.9%, no
-       exclusion
+     - both
+     - RTL coverage
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
      - ``first-pass.rst``
    * - ``ci-7bfd9be``
-     - ``.ci/run`` with an empty ``HOME``, at ``7bfd9be``
-     - every step passed in 23 min 41 s, on a machine busy with two other
-       runs
-     - 
+     - both
+     - slice placed, early sign-off
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#norecord]_
    * - ``signoff-slice-7bfd9be``
-     - ``signoff run signoff/search_slice.toml --record`` at ``7bfd9be``
-     - SIGNOFF PASS, 27 checks passed
+     - ``search_slice``
+     - sign-off, PASS
+     - +121.2
+     - 0 [#tns]_
+     - +6.7
+     - [#nolog]_
+     - 0 [#drc]_
+     - 19,262
      - ``first-pass.rst``
    * - ``verify-cf15c05``
-     - ``make verify`` on the final netlists of ``cf15c05``
-     - every check passed: hit 8 cycles, merge 36, reset, BIST of all 22
-       SRAMs with and without faults, all 24 chains shift
+     - both
+     - netlist simulation
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
      - ``first-pass.rst``
    * - ``signoff-mazurka-prefreeze``
-     - ``signoff run signoff/mazurka.toml`` on the routed top built from the
-       RTL just before the freeze
-     - SIGNOFF FAIL: setup +172 / +304 / +352 ps and hold +27.0 / +18.2 /
-       +4.9 ps at SS / TT / FF passed; gatesim, structure, crossings, ir,
-       drc, levels and record failed
+     - ``mazurka``
+     - sign-off, FAIL
+     - +171.8
+     - 0 [#tns]_
+     - +4.9
+     - [#nolog]_
+     - 15 [#m9]_
+     - [#prefreeze]_
      - ``first-pass.rst``
    * - ``signoff-mazurka-cf15c05``
-     - ``signoff run signoff/mazurka.toml --record`` at ``cf15c05``, still
-       running when the commit with its figures was made
-     - structure, crossings, slack, equiv, rtl, lvs, routing, power and
-       mutants passed; gatesim (12 of 24) and ir (2.59% and 2.78% against
-       1.8%) failed; drc, the remaining checks and the verdict were not known
+     - ``mazurka``
+     - sign-off, no verdict read
+     - [#slackonly]_
+     - 0 [#tns]_
+     - [#slackonly]_
+     - [#nolog]_
+     - [#running]_
+     - 138,312
      - ``first-pass.rst``
    * - ``gatesim-546dadf``
-     - ``signoff run signoff/mazurka.toml --only gatesim`` on the tree of
-       ``546dadf``, with the final netlist of ``cf15c05``
-     - all 24 gate-level runs passed, from random starts and all ones
+     - ``mazurka``
+     - gate-level runs
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
      - ``top-signoff.rst``
    * - ``ci-82d6fb3``
-     - ``.ci/run`` with an empty ``HOME``, at ``82d6fb3``
-     - every step passed in 10 min 26 s, coverage included, with the levels
-       side by side
-     - 
+     - both
+     - slice placed, early sign-off
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#norecord]_
    * - ``ir-f695313``
-     - ``signoff run signoff/mazurka.toml --only ir`` on the top built at
-       ``f695313``
-     - static drop 1.31% on VDD and 0.97% on VSS, against 1.8%
+     - ``mazurka``
+     - static drop
+     - [#ironly]_
+     - [#ironly]_
+     - [#ironly]_
+     - [#ironly]_
+     - [#ironly]_
+     - 138,312
      - ``top-signoff.rst``
    * - ``signoff-slice-f695313``
-     - ``signoff run signoff/search_slice.toml --record`` at ``f695313``
-     - SIGNOFF PASS, 27 checks passed
+     - ``search_slice``
+     - sign-off, PASS
+     - [#slackonly]_
+     - 0 [#tns]_
+     - [#slackonly]_
+     - [#nolog]_
+     - 0 [#drc]_
+     - 19,262
      - ``top-signoff.rst``
    * - ``signoff-mazurka-f695313``
-     - ``signoff run signoff/mazurka.toml --record`` at ``f695313``
-     - SIGNOFF FAIL: 28 checks passed, DRC failed on 8 markers of M4.S.2
-       inside ``u_slice2``
+     - ``mazurka``
+     - sign-off, FAIL
+     - [#slackonly]_
+     - 0 [#tns]_
+     - [#slackonly]_
+     - [#nolog]_
+     - 8 [#drc]_
+     - 138,312
      - ``top-signoff.rst``
    * - ``signoff-slice-bc1145a``
-     - ``signoff run signoff/search_slice.toml --record`` at ``bc1145a``
-     - SIGNOFF PASS, 27 checks passed
+     - ``search_slice``
+     - sign-off, PASS
+     - +121.2
+     - 0 [#tns]_
+     - +6.7
+     - 0 [#overflow]_
+     - 0 [#drc]_
+     - 19,262
      - ``top-signoff.rst``
    * - ``verify-bc1145a``
-     - ``make verify`` on the final netlists of ``bc1145a``
-     - every check passed: hit 8 cycles, merge 36, reset, BIST of all 22
-       SRAMs with and without faults, all 24 chains shift
+     - both
+     - netlist simulation
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
      - ``top-signoff.rst``
    * - ``flat-bc1145a``
-     - ``make flat`` on the final layouts of ``bc1145a``
-     - every item passed: setup +127.5 ps at SS, hold +8.2 ps at FF
+     - both, flat
+     - flat timing
+     - +127.5
+     - 0 [#tns]_
+     - +8.2
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
      - ``top-signoff.rst``
    * - ``check-df4af27``
-     - ``make final-check-search_slice final-check-mazurka`` on the final
-       layouts of ``bc1145a``, with the check of ``df4af27``
-     - every check passed; SLVT 1.9% of the slice's cells and 0.8% of the
-       top's
+     - both
+     - floorplan check
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
      - ``top-signoff.rst``
    * - ``handoff-bc1145a``
-     - ``make handoff`` on the final layouts of ``bc1145a``
-     - GDS, LEF, Liberty at three corners, netlist, SPEF at three corners
-       and both SDCs of each level in ``build/handoff``, 609 MB
-     - 
+     - both
+     - hand-off views
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#norecord]_
    * - ``signoff-mazurka-df4af27``
-     - ``signoff run signoff/mazurka.toml --record`` at ``df4af27``, on the
-       layout of ``bc1145a``
-     - SIGNOFF PASS, 29 checks passed: setup +140.2 ps and hold +8.7 ps at
-       worst, drop 1.32% and 1.19%, DRC clean in 286 of 1,428 windows
+     - ``mazurka``
+     - sign-off, PASS
+     - +140.2
+     - 0 [#tns]_
+     - +8.7
+     - 14 [#overflow]_
+     - 0 [#drc]_
+     - 138,312
      - ``top-signoff.rst``
    * - ``drop-df4af27``
-     - ``make drop`` on the reports of ``signoff-slice-bc1145a`` and
-       ``signoff-mazurka-df4af27``
-     - every placement passed, at most 1.83% at 1.25 times peak power
-       (``u_slice3``, VDD), against 3%
+     - both
+     - drop of each placement
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
+     - [#reader]_
      - ``top-signoff.rst``
    * - ``ci-df4af27``
-     - ``.ci/run`` with an empty ``HOME``, at ``df4af27``
-     - every step passed in 13 min 1 s, beside the whole sign-off of the top
-     - 
+     - both
+     - slice placed, early sign-off
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#norecord]_
    * - ``make-signoff-fa7f34c``
-     - ``make signoff`` at ``fa7f34c``
-     - every step passed in 74 min: SIGNOFF PASS at both levels, with the
-       figures of ``signoff-slice-bc1145a`` and ``signoff-mazurka-df4af27``;
-       flat timing, the floorplan checks, the drop of each placement and
-       the own checks passed; the layout stages were already built
-     - 
+     - both
+     - whole sign-off, PASS
+     - [#again]_
+     - [#again]_
+     - [#again]_
+     - [#again]_
+     - [#again]_
+     - [#again]_
+     - [#norecord]_
+
+.. [#nolayout] The run made no layout and timed none. It checked models,
+   ran the bench on the RTL, measured coverage or simulated netlists.
+.. [#placed] The run stopped after detailed placement, before routing, so it
+   has no overflow or DRC count. Its slack is at SS with placement parasitics
+   and ideal clocks.
+.. [#ci] CI places the slice and keeps its figures only in its own build
+   folder, from which no record took them.
+.. [#norecord] No record: the run confirmed what other runs had decided.
+.. [#tns] The run reports only the worst slack. TNS is 0 because the worst
+   setup slack is positive, or, where no slack figure is given, because the
+   slack check passed.
+.. [#nolog] The global route log of this layout was not kept with the
+   record.
+.. [#drc] Markers that sign-off judged, in the windows that its deck drew.
+   On the layouts of commit ``bc1145a`` the whole sign-off of run
+   ``make-signoff-fa7f34c`` drew 42 of the slice's 208 windows and 286 of the
+   top's 1,428, and run ``signoff-mazurka-df4af27`` drew 286 of the top's.
+   Markers of rules that the kit's stock blocks also break are not judged.
+.. [#m9] Markers of the M9 width rule, the one DRC failure that the record
+   counts.
+.. [#prefreeze] The top was built from the RTL just before the freeze, with
+   an outline that the record does not give.
+.. [#slackonly] The record gives only that the slack check passed, with no
+   figure.
+.. [#running] The DRC was still running when the record was written, and its
+   count was never read.
+.. [#ironly] The run ran the static drop check alone.
+.. [#overflow] From the global route log of the layout of commit ``bc1145a``,
+   which the run judged. The top's 14 tracks all had free tracks beside them,
+   and detailed routing ended with no violation at either level.
+.. [#reader] The run read the layouts of commit ``bc1145a`` or the sign-off
+   reports on them and made no layout, so these figures are those of the
+   sign-off rows of that commit.
+.. [#again] The run found every layout stage up to date and signed off the
+   layouts of commit ``bc1145a`` again. Sign-off's record check found its
+   figures equal to those of ``signoff-slice-bc1145a`` and
+   ``signoff-mazurka-df4af27``, which the table gives.
+
+Commands
+--------
+
+``protocol-model``
+   ``make model`` at ``bad9549``. Both cache models pass, 435,000 states in
+   178 s for the pipeline.
+
+``bench-032a464``
+   ``signoff run signoff/mazurka.toml --only lock,design,bench`` at
+   ``032a464`` (``RETURN_BATCHES`` = 2). Bench 14 of 16 items, 0.900
+   distances a cycle. The two failures were ready signals high in the third
+   cycle of a core reset, against a specification that said the second.
+
+``bench-6cd2f0a``
+   The same at ``6cd2f0a`` (``RETURN_BATCHES`` = 1). Bench 16 of 16 items,
+   0.811 distances a cycle, merge 35 cycles.
+
+``place-6cd2f0a``
+   ``make place top-place check equiv`` at ``6cd2f0a``. Equivalence proved,
+   and the checks pass.
+
+``ci-25ed18b``
+   ``.ci/run`` with an empty ``HOME``, at ``25ed18b``. Every step passed in
+   21 min 4 s: bench and mutants at both levels (27 of 30 each), slice placed
+   and proved equal, early sign-off of both levels, floorplan and scan check.
+
+``coverage-8addd99``
+   ``signoff run signoff/LEVEL.toml --only coverage`` at both levels, on the
+   tree of ``8addd99``. Lines and branches: slice 100% and 99.1%, top 99.8%
+   and 98.9%, no exclusion.
+
+``ci-7bfd9be``
+   ``.ci/run`` with an empty ``HOME``, at ``7bfd9be``. Every step passed in
+   23 min 41 s, on a machine busy with two other runs.
+
+``signoff-slice-7bfd9be``
+   ``signoff run signoff/search_slice.toml --record`` at ``7bfd9be``.
+   SIGNOFF PASS, 27 checks passed.
+
+``verify-cf15c05``
+   ``make verify`` on the final netlists of ``cf15c05``. Every check passed:
+   hit 8 cycles, merge 36, reset, BIST of all 22 SRAMs with and without
+   faults, all 24 chains shift.
+
+``signoff-mazurka-prefreeze``
+   ``signoff run signoff/mazurka.toml`` on the routed top built from the RTL
+   just before the freeze. SIGNOFF FAIL. Setup and hold passed at SS, TT and
+   FF, and gatesim, structure, crossings, ir, drc, levels and record failed.
+
+``signoff-mazurka-cf15c05``
+   ``signoff run signoff/mazurka.toml --record`` at ``cf15c05``, still running
+   when the commit with its figures was made. Structure, crossings, slack,
+   equiv, rtl, lvs, routing, power and mutants passed. Gatesim (12 of 24) and
+   ir (2.59% and 2.78% against 1.8%) failed, and drc, the remaining checks
+   and the verdict were not known.
+
+``gatesim-546dadf``
+   ``signoff run signoff/mazurka.toml --only gatesim`` on the tree of
+   ``546dadf``, with the final netlist of ``cf15c05``. All 24 gate-level runs
+   passed, from random starts and all ones.
+
+``ci-82d6fb3``
+   ``.ci/run`` with an empty ``HOME``, at ``82d6fb3``. Every step passed in
+   10 min 26 s, coverage included, with the levels side by side.
+
+``ir-f695313``
+   ``signoff run signoff/mazurka.toml --only ir`` on the top built at
+   ``f695313``. Static drop 1.31% on VDD and 0.97% on VSS, against 1.8%.
+
+``signoff-slice-f695313``
+   ``signoff run signoff/search_slice.toml --record`` at ``f695313``.
+   SIGNOFF PASS, 27 checks passed.
+
+``signoff-mazurka-f695313``
+   ``signoff run signoff/mazurka.toml --record`` at ``f695313``. SIGNOFF
+   FAIL: 28 checks passed, and DRC failed on its markers of M4.S.2 inside
+   ``u_slice2``.
+
+``signoff-slice-bc1145a``
+   ``signoff run signoff/search_slice.toml --record`` at ``bc1145a``.
+   SIGNOFF PASS, 27 checks passed.
+
+``verify-bc1145a``
+   ``make verify`` on the final netlists of ``bc1145a``. Every check passed:
+   hit 8 cycles, merge 36, reset, BIST of all 22 SRAMs with and without
+   faults, all 24 chains shift.
+
+``flat-bc1145a``
+   ``make flat`` on the final layouts of ``bc1145a``. Every item passed, in
+   both modes at SS and FF.
+
+``check-df4af27``
+   ``make final-check-search_slice final-check-mazurka`` on the final layouts
+   of ``bc1145a``, with the check of ``df4af27``. Every check passed, SLVT
+   1.9% of the slice's cells and 0.8% of the top's.
+
+``handoff-bc1145a``
+   ``make handoff`` on the final layouts of ``bc1145a``. GDS, LEF, Liberty at
+   three corners, netlist, SPEF at three corners and both SDCs of each level
+   in ``build/handoff``, 609 MB.
+
+``signoff-mazurka-df4af27``
+   ``signoff run signoff/mazurka.toml --record`` at ``df4af27``, on the layout
+   of ``bc1145a``. SIGNOFF PASS, 29 checks passed, drop 1.32% and 1.19%.
+
+``drop-df4af27``
+   ``make drop`` on the reports of ``signoff-slice-bc1145a`` and
+   ``signoff-mazurka-df4af27``. Every placement passed, at most 1.83% at 1.25
+   times peak power (``u_slice3``, VDD), against 3%.
+
+``ci-df4af27``
+   ``.ci/run`` with an empty ``HOME``, at ``df4af27``. Every step passed in
+   13 min 1 s, beside the whole sign-off of the top.
+
+``make-signoff-fa7f34c``
+   ``make signoff`` at ``fa7f34c``. Every step passed in 74 min: SIGNOFF PASS
+   at both levels, then flat timing, the floorplan checks, the drop of each
+   placement and the own checks. The layout stages were already built.
