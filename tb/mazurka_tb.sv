@@ -1306,6 +1306,11 @@ module mazurka_tb;
     fault_run = $test$plusargs("tag_fault") || $test$plusargs("queue_fault");
     expected_fail = ($test$plusargs("tag_fault") ? 32'h0010_0000 : 32'd0)
                     | ($test$plusargs("queue_fault") ? 32'h0000_0020 : 32'd0);
+
+    // Take the expected BIST_FAIL of a fault placed in one memory by name
+    if ($value$plusargs("bist_expect=%h", expected_fail)) begin
+      fault_run = 1'b1;
+    end
     power_up();
 
     // Returns are held so that the queries are still active at the BIST start

@@ -13,10 +13,66 @@ module fakeram7_128x64 (
 
   logic [63:0] mem [0:127];
 
-  // Stick bit 3 of row 17 at one when a run asks for a memory fault
-  logic stuck;
+  // A stuck-at fault is placed with +fault_sram=NAME +fault_addr=ROW
+  // +fault_bit=BIT +fault_value=0|1 in the instance whose path ends in NAME.
+  // Backslashes and spaces of the path are skipped, because a netlist may
+  // escape the name of the macro instance.
+  function automatic bit path_ends_with(input string path, input string name);
+    int position;
+    position = path.len() - 1;
+    for (int index = name.len() - 1; index >= -1; index--) begin
+      while (position >= 0 && (path[position] == 8'h5C || path[position] == 8'h20)) begin
+        position--;
+      end
+      if (index < 0) begin
+        return position < 0 || path[position] == 8'h2E;
+      end
+      if (position < 0 || path[position] != name[index]) begin
+        return 1'b0;
+      end
+      position--;
+    end
+    return 1'b0;
+  endfunction
 
-  initial stuck = $test$plusargs("tag_fault");
+  string path;
+  string fault_name;
+  bit    fault_on;
+  int    fault_addr;
+  int    fault_bit;
+  int    fault_value;
+
+  initial begin
+    path     = $sformatf("%m");
+    fault_on = 1'b0;
+
+    // Stick bit 3 of row 17 at one for +tag_fault
+    if ($test$plusargs("tag_fault")) begin
+      fault_on    = 1'b1;
+      fault_addr  = 17;
+      fault_bit   = 3;
+      fault_value = 1;
+    end
+
+    // Take a fault named on the command line
+    if ($value$plusargs("fault_sram=%s", fault_name) && path_ends_with(path, fault_name)) begin
+      fault_on = 1'b1;
+      if (!$value$plusargs("fault_addr=%d", fault_addr) || !$value$plusargs("fault_bit=%d", fault_bit)
+          || !$value$plusargs("fault_value=%d", fault_value)) begin
+        $error("sram: fault in %s without +fault_addr, +fault_bit and +fault_value", path);
+      end
+      if (fault_addr < 0 || fault_addr > 127 || fault_bit < 0 || fault_bit > 63
+          || fault_value < 0 || fault_value > 1) begin
+        $error("sram: row %0d bit %0d stuck at %0d is outside fakeram7_128x64",
+               fault_addr, fault_bit, fault_value);
+      end
+    end
+
+    // Report the fault
+    if (fault_on) begin
+      $display("sram: %s row %0d bit %0d stuck at %0d", path, fault_addr, fault_bit, fault_value);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -24,8 +80,8 @@ module fakeram7_128x64 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
-      if (stuck && addr_in == 7'd17) begin
-        rd_out[3] <= 1'b1;
+      if (fault_on && addr_in == fault_addr[6:0]) begin
+        rd_out[fault_bit] <= fault_value[0];
       end
     end else begin
       rd_out <= 'x;
