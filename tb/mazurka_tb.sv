@@ -386,6 +386,7 @@ module mazurka_tb;
       slot_id_sum[slot] = '0;
       slot_id_count[slot] = 0;
       slot_zero_tags[slot] = 0;
+      slot_request_cycles[slot].delete();
       active_queries++;
       if (test_name == "workload" && active_queries == 32) begin
         window_open = 1'b1;
@@ -406,6 +407,8 @@ module mazurka_tb;
   int result_beats = 0;
   longint unsigned drain_returns = 0;
   int drain_overlaps [$];
+  longint unsigned result_header_cycle = 0;
+  longint unsigned slot_result_cycles [32];
 
   always @(negedge rst_n) begin
     result_beats = 0;
@@ -485,6 +488,7 @@ module mazurka_tb;
                                result_beats, record_count(result_record)));
               end
               drain_returns = slice_returns[result_slot / 8];
+              result_header_cycle = cycle;
               if (result_beats == 0) begin
                 finish_query(result_slot, 0);
               end
@@ -505,6 +509,7 @@ module mazurka_tb;
           if (result_beat == 64) begin
             drain_overlaps.push_back(int'(slice_returns[result_slot / 8] - drain_returns));
           end
+          slot_result_cycles[result_slot] = cycle - result_header_cycle;
           finish_query(result_slot, result_beat);
         end
       end
@@ -1184,12 +1189,68 @@ module mazurka_tb;
     run_phase(0);
     note("S2 filter: slots 0, 5, 9, 13, 18 and 27 reused, 0 and 13 by the same query as before");
     run_phase(1);
+
+    note("rates: one query a slice in turn, alone, with every agent at its fastest");
+    read_latency_max = 1;
+    array_latency_max = 1;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    dreq_ready_percent = 100;
+    dret_valid_percent = 100;
+    qres_ready_percent = 100;
+    command_gap_max = 0;
+    for (int record = 0; record < records; record++) begin
+      if (record_phase(record) == 2) begin
+        check_rates(record);
+      end
+    end
     if (zero_tags_checked < 48) begin
       fail($sformatf("only %0d requested IDs with hashed tag 0 were checked, expected at least 48", zero_tags_checked));
     end else begin
       note($sformatf("S2 filter: %0d requested IDs with hashed tag 0 checked against the model", zero_tags_checked));
     end
     check_counters();
+  endtask
+
+  // Rates of the filter on a line of 32 new IDs and of the drain of 64 entries
+  // The bounds are the RTL's times with a margin of about a quarter. A filter
+  // at half its rate, or a drain that reads a row for each word, exceeds them.
+  localparam int FILTER_LIMIT = 96;
+  localparam int DRAIN_LIMIT = 288;
+
+  task automatic check_rates(int record);
+    int slot;
+    logic [31:0] node;
+    int reads_before;
+    longint unsigned line_end;
+    longint unsigned batch_cycles [4];
+    slot = record_slot(record);
+    node = record_entry(record);
+    reads_before = node_reads.exists(node) ? node_reads[node] : 0;
+    send_command(record);
+    wait_idle();
+
+    // Requests 1 to 4 are the four batches of the entry node's line
+    if (!node_reads.exists(node) || node_reads[node] != reads_before + 1
+        || slot_request_cycles[slot].size() < 5) begin
+      fail($sformatf("rates: slot %0d has no read of node %h or fewer than five requests", slot, node));
+      return;
+    end
+    line_end = read_end_cycle[node];
+    for (int batch = 0; batch < 4; batch++) begin
+      batch_cycles[batch] = slot_request_cycles[slot][batch + 1] - line_end;
+    end
+    note($sformatf("rates: slot %0d, batches of the line at %0d, %0d, %0d and %0d cycles, 64 entries in %0d",
+                   slot, batch_cycles[0], batch_cycles[1], batch_cycles[2], batch_cycles[3],
+                   slot_result_cycles[slot]));
+    if (batch_cycles[3] > FILTER_LIMIT) begin
+      fail($sformatf("slot %0d sent the last batch of a line of 32 new IDs %0d cycles after the line, above %0d",
+                     slot, batch_cycles[3], FILTER_LIMIT));
+    end
+    if (slot_result_cycles[slot] > DRAIN_LIMIT) begin
+      fail($sformatf("slot %0d took %0d cycles from the header to the last of 64 entry beats, above %0d",
+                     slot, slot_result_cycles[slot], DRAIN_LIMIT));
+    end
   endtask
 
   // Error responses, rejections, short results and run enable off

@@ -91,6 +91,7 @@ module mz_tb_array
     batches.push_back(batch);
     outstanding[dreq_tag] = 1'b1;
     slot_batches[slot]++;
+    slot_request_cycles[slot].push_back(cycle);
   endfunction
 
   function automatic logic [255:0] batch_distances(logic [5:0] tag, logic [255:0] ids);

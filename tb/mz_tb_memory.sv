@@ -135,6 +135,7 @@ module mz_tb_memory
       if (rvalid && rready) begin
         reads[active_beat].beat++;
         if (reads[active_beat].beat == 2) begin
+          read_end_cycle[reads[active_beat].node] = cycle;
           reads.delete(active_beat);
         end else if (hold_fill_enable && reads[active_beat].node == hold_fill_node) begin
           reads[active_beat].held = 1'b1;

@@ -164,6 +164,8 @@ package mz_tb_pkg;
   logic [31:0] slot_id_sum [32] = '{default: '0};
   int slot_id_count [32] = '{default: 0};
   int slot_zero_tags [32] = '{default: 0};
+  longint unsigned slot_request_cycles [32][$];
+  longint unsigned read_end_cycle [logic [31:0]];
 
   // Counts since the last core reset
   longint unsigned distance_transfers = 0;
