@@ -35,6 +35,16 @@ module fakeram_256x128 (
     return 1'b0;
   endfunction
 
+  // Whether the path holds the name anywhere
+  function automatic bit path_holds(input string path, input string name);
+    for (int start = 0; start + name.len() <= path.len(); start++) begin
+      if (path.substr(start, start + name.len() - 1) == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   string path;
   string fault_name;
   bit    fault_on;
@@ -46,8 +56,11 @@ module fakeram_256x128 (
     path     = $sformatf("%m");
     fault_on = 1'b0;
 
-    // Stick bit 5 of row 200 at one in queue bank B of slice 1 for +queue_fault
-    if ($test$plusargs("queue_fault") && path_ends_with(path, "u_slice1.u_queue_b.u_macro")) begin
+    // Stick bit 5 of row 200 at one in queue bank B of slice 1 for +queue_fault.
+    // The slice's name is matched inside the path, since a flattened netlist
+    // may give the slice instance a prefix.
+    if ($test$plusargs("queue_fault") && path_ends_with(path, "u_queue_b.u_macro")
+        && path_holds(path, "u_slice1.")) begin
       fault_on    = 1'b1;
       fault_addr  = 200;
       fault_bit   = 5;
