@@ -193,31 +193,65 @@ early: $(SLICE)/detail_place.odb $(TOP)/detail_place.odb
 	signoff run signoff/search_slice.toml --early $(SLICE)/placed.def --out $(BUILD)/flow/early_slice
 	signoff run signoff/mazurka.toml --early $(TOP)/placed.def --out $(BUILD)/flow/early_top
 
-# Hand-off views of a level: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Hand-off views of a level: GDS, LEF, Liberty, netlist and SPEF, an SDC of
+# each mode and corner, and a manifest of them all
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := search_slice mazurka
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
 VIEWS_search_slice := $(SLICE)/final.gds $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib \
   $(SLICE)/search_slice_typical.lib $(SLICE)/search_slice_fast.lib $(SLICE)/final.v \
-  $(SLICE)/final_slow.spef $(SLICE)/final_typical.spef $(SLICE)/final_fast.spef \
-  constraints/search_slice_func.sdc constraints/search_slice_shift.sdc
+  $(SLICE)/final_slow.spef $(SLICE)/final_typical.spef $(SLICE)/final_fast.spef
 VIEWS_mazurka := $(TOP)/final.gds $(TOP)/mazurka.lef $(TOP)/mazurka_slow.lib \
   $(TOP)/mazurka_typical.lib $(TOP)/mazurka_fast.lib $(TOP)/final.v \
-  $(TOP)/final_slow.spef $(TOP)/final_typical.spef $(TOP)/final_fast.spef \
-  constraints/mazurka_func.sdc constraints/mazurka_shift.sdc
+  $(TOP)/final_slow.spef $(TOP)/final_typical.spef $(TOP)/final_fast.spef
+HANDOFF_SCRIPTS := scripts/handoff_sdc.tcl scripts/final_session.tcl scripts/manifest.py
+
+# The commit that the views are built from, asked of git in the Makefile's
+# own folder once a run, and its short name with a note of local changes
+HANDOFF_ROOT := $(patsubst %/,%,$(dir $(realpath $(firstword $(MAKEFILE_LIST)))))
+HANDOFF_HEAD := $(shell git -C $(HANDOFF_ROOT) rev-parse HEAD 2>/dev/null)
+HANDOFF_COMMIT = $(shell $(PYTHON_EXE) scripts/manifest.py describe $(HANDOFF_ROOT) "$(HANDOFF_HEAD)")
+
+# The SDCs are written from the committed constraints, each in a session of
+# its own on the final layout
 define handoff_level
-	@rm -rf $(HANDOFF)/$(1); mkdir -p $(HANDOFF)/$(1)
+	@test -n "$(HANDOFF_HEAD)" || { echo "handoff: $(HANDOFF_ROOT) is not a git work tree, so no commit can be named"; exit 1; }
+	@rm -rf $(HANDOFF)/$(1); mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
 	@for view in $(VIEWS_$(1)); do \
 	  name=$$(basename $$view); \
 	  case $$name in final.*|final_*) name=$(1)$${name#final};; esac; \
 	  cp $$view $(HANDOFF)/$(1)/$$name; \
 	done
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; esac; \
+	    log=$(BUILD)/$(1)/logs/handoff_$${mode}_$$corner.log; \
+	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_BUILD=$(BUILD) \
+	    HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$${mode}_$$view.sdc HANDOFF_COMMIT="$(HANDOFF_COMMIT)" \
+	      $(OPENROAD) -no_splash -exit -threads $(THREADS) scripts/handoff_sdc.tcl > $$log 2>&1 \
+	      || { tail -20 $$log; echo "handoff: $(1) $$mode $$corner failed, see $$log"; exit 1; }; \
+	    grep -E '^handoff: wrote' $$log; \
+	  done; \
+	done
+	@$(PYTHON_EXE) scripts/manifest.py $(HANDOFF)/$(1) $(HANDOFF_ROOT) "$(HANDOFF_HEAD)"
 	@echo "handoff: $(1) views in $(HANDOFF)/$(1)"; ls $(HANDOFF)/$(1)
 endef
-.PHONY: handoff handoff-search_slice handoff-mazurka
-handoff-search_slice: $(VIEWS_search_slice)
+.PHONY: handoff handoff-search_slice handoff-mazurka handoff-check
+handoff-search_slice: $(VIEWS_search_slice) $(foreach mode,$(HANDOFF_MODES),constraints/search_slice_$(mode).sdc) $(HANDOFF_SCRIPTS)
 	$(call handoff_level,search_slice)
-handoff-mazurka: $(VIEWS_mazurka)
+handoff-mazurka: $(VIEWS_mazurka) $(foreach mode,$(HANDOFF_MODES),constraints/mazurka_$(mode).sdc) $(HANDOFF_SCRIPTS) \
+  $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib $(SLICE)/search_slice_typical.lib $(SLICE)/search_slice_fast.lib
 	$(call handoff_level,mazurka)
 handoff: handoff-search_slice handoff-mazurka
+
+# Each hand-off SDC read alone on the final layout, against the committed
+# constraints with the sign-off helper, HANDOFF_JOBS sessions side by side
+HANDOFF_JOBS ?= 3
+handoff-check:
+	$(PYTHON_EXE) scripts/check_handoff.py --build $(BUILD) --handoff $(HANDOFF) --out $(BUILD)/handoff_check \
+	  --levels "$(HANDOFF_LEVELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" \
+	  --openroad $(OPENROAD) --threads $(THREADS) --jobs $(HANDOFF_JOBS)
 
 # Flat timing of both levels, each mode and corner in a session of its own
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
