@@ -57,10 +57,9 @@ module fakeram_256x128 (
     fault_on = 1'b0;
 
     // Stick bit 5 of row 200 at one in queue bank B of slice 1 for +queue_fault.
-    // The slice's name is matched inside the path, since a flattened netlist
-    // may give the slice instance a prefix.
-    if ($test$plusargs("queue_fault") && path_ends_with(path, "u_queue_b.u_macro")
-        && path_holds(path, "u_slice1.")) begin
+    // Both names are matched anywhere in the path, since a flattened netlist
+    // gives its instances a prefix and escapes the macro's name.
+    if ($test$plusargs("queue_fault") && path_holds(path, "u_slice1") && path_holds(path, "u_queue_b")) begin
       fault_on    = 1'b1;
       fault_addr  = 200;
       fault_bit   = 5;
