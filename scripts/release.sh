@@ -36,27 +36,38 @@ if [ -d build/search_slice ] || [ -d build/mazurka ]; then
 fi
 
 # Rebuild both levels, sign them off and run the project's checks
-step make-signoff make signoff THREADS="$threads"
-
-# Release bars at each level, the slice first, beside another draw of the DRC
-# windows at each level and the hand-off views. Each side writes its own
-# list of failures, since a subshell cannot add to this one.
 (
   failed=""
-  step release-slice signoff run signoff/search_slice.toml --release -j 8 --out "$out/search_slice"
-  step release-top signoff run signoff/mazurka.toml --release -j 8 --out "$out/mazurka"
+  step make-signoff make signoff THREADS="$threads"
+  echo "$failed" > "$out/make.failed"
+) &
+make_run=$!
+
+# Once the slice's whole run has written its report, apply the release bars at
+# each level beside the rest of make signoff, and draw the DRC windows again
+while [ ! -f build/signoff/search_slice/report.json ] && kill -0 $make_run 2> /dev/null; do
+  sleep 30
+done
+(
+  failed=""
+  step release-slice signoff run signoff/search_slice.toml --release -j 6 --out "$out/search_slice"
+  step release-top signoff run signoff/mazurka.toml --release -j 6 --out "$out/mazurka"
   echo "$failed" > "$out/release.failed"
 ) &
 (
   failed=""
-  step drc-slice signoff run signoff/search_slice.toml --only drc --seed 2 -j 4 --out "$out/drc_slice"
-  step drc-top signoff run signoff/mazurka.toml --only drc --seed 2 -j 4 --out "$out/drc_top"
-  step handoff make handoff THREADS=4
-  step handoff-check make handoff-check THREADS=4
-  echo "$failed" > "$out/other.failed"
+  step drc-slice signoff run signoff/search_slice.toml --only drc --seed 2 -j 3 --out "$out/drc_slice"
+  step drc-top signoff run signoff/mazurka.toml --only drc --seed 2 -j 3 --out "$out/drc_top"
+  echo "$failed" > "$out/drc.failed"
 ) &
+
+# Hand-off views, their manifest and the stand-alone SDCs, once make signoff
+# has left the build folder
+wait $make_run
+step handoff make handoff THREADS=4
+step handoff-check make handoff-check THREADS=4
 wait
-failed="$failed $(cat "$out/release.failed" "$out/other.failed" 2>/dev/null | tr '\n' ' ')"
+failed="$failed $(cat "$out"/*.failed 2> /dev/null | tr '\n' ' ')"
 failed=$(echo $failed)
 
 if [ -n "$failed" ]; then
