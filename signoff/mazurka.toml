@@ -89,8 +89,8 @@ what = "unread_input"
 names = ["m_axi_rresp[0]", "m_axi_rlast"]
 reason = "only rresp bit 1 marks an error, and the beat count of each read ID ends a line; the RTL checks rlast only in an assertion"
 
-# Peak load: the workload's busiest window of 512 cycles, where the bench
-# measures the figures bench_peak_start_ns and bench_peak_end_ns
+# Peak load: the workload's busiest window of 512 cycles, as the workload run
+# itself finds it
 [power]
-from_ns = 2880.0
-to_ns = 3520.0
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

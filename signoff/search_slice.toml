@@ -47,8 +47,8 @@ what = "unread_input"
 names = ["ret_dist[31]"]
 reason = "bit 31 of a returned distance is ignored, as the interface specification says in section Search"
 
-# Peak load: the workload's busiest window of 512 cycles, where the bench
-# measures the figures bench_peak_start_ns and bench_peak_end_ns
+# Peak load: the workload's busiest window of 512 cycles, as the workload run
+# itself finds it
 [power]
-from_ns = 2880.0
-to_ns = 3520.0
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
