@@ -283,6 +283,106 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - [#again]_
      - [#again]_
      - [#norecord]_
+   * - ``layout-c1c4de5``
+     - ``search_slice``
+     - GDS [#flowslack]_
+     - +101.5
+     - 0
+     - +9.9
+     - 3
+     - 0 [#router]_
+     - 19,262
+     - ``hold-and-scan.rst``
+   * - ``layout-c1c4de5``
+     - ``mazurka``
+     - GDS [#flowslack]_
+     - +123.2
+     - 0
+     - +6.1
+     - 18
+     - 0 [#router]_
+     - 138,312
+     - ``hold-and-scan.rst``
+   * - ``crosstalk-c1c4de5``
+     - ``mazurka``
+     - timing ECO [#flowslack]_
+     - +117.8
+     - 0
+     - +11.2
+     - 11
+     - 0 [#router]_
+     - 138,312
+     - ``hold-and-scan.rst``
+   * - ``census-c1c4de5``
+     - both
+     - hold cell census
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - ``hold-and-scan.rst``
+   * - ``signoff-slice-c1c4de5``
+     - ``search_slice``
+     - sign-off, PASS
+     - +105.7
+     - 0 [#tns]_
+     - +8.9
+     - 3 [#overflow2]_
+     - 0 [#drc]_
+     - 19,262
+     - ``hold-and-scan.rst``
+   * - ``signoff-mazurka-de72515``
+     - ``mazurka``
+     - sign-off, stopped [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - ``hold-and-scan.rst``
+   * - ``signoff-slice-4ecc63d``
+     - ``search_slice``
+     - sign-off, stopped [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - [#stopped]_
+     - ``hold-and-scan.rst``
+   * - ``ci-3d37ce7``
+     - both
+     - slice placed, early sign-off
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#norecord]_
+   * - ``signoff-slice-3d37ce7``
+     - ``search_slice``
+     - sign-off, PASS
+     - +105.7
+     - 0 [#tns]_
+     - +8.9
+     - 3 [#overflow2]_
+     - 0 [#drc]_
+     - 19,262
+     - ``hold-and-scan.rst``
+   * - ``checks-e246504``
+     - both
+     - flat timing, floorplan checks, own checks
+     - +117.2 [#flat]_
+     - 0
+     - +6.1 [#flat]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - ``hold-and-scan.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -321,6 +421,17 @@ that sign-off judged, and the area is that of the die, which the core fills.
    layouts of commit ``bc1145a`` again. Sign-off's record check found its
    figures equal to those of ``signoff-slice-bc1145a`` and
    ``signoff-mazurka-df4af27``, which the table gives.
+
+.. [#flowslack] The flow's own figures on its extraction of the final layout,
+   at SS for setup and at FF for hold, in both modes.
+.. [#router] Violations that the router's checker left after the timing ECO.
+.. [#stopped] Stopped once the gate-level run had failed on the memory model
+   (run record Hold cells and scan enable), so it wrote no report.
+.. [#flat] Flat timing of both levels at SS (setup) and FF (hold).
+.. [#overflow2] From the global route log of the layout of commit
+   ``c1c4de5``, which the run judged. Detailed routing ended with no violation
+   at either level.
+.. [#reader2] The run read the layouts of commit ``c1c4de5`` and made none.
 
 Commands
 --------
@@ -440,3 +551,38 @@ Commands
    ``make signoff`` at ``fa7f34c``. Every step passed in 74 min: SIGNOFF PASS
    at both levels, then flat timing, the floorplan checks, the drop of each
    placement and the own checks. The layout stages were already built.
+
+``layout-c1c4de5``
+   ``make slice-route`` and ``make top-route`` at ``c1c4de5`` with 8 threads,
+   the top with the slice's views held (``-o``). The slice took 4 minutes
+   and the top 7.
+
+``crosstalk-c1c4de5``
+   The same layouts from the clock tree stage to the timing ECO, in a build
+   folder of their own, with ``FLOW_NOISE_CURES=1``.
+
+``census-c1c4de5``
+   ``scripts/hold_census.tcl`` on the final layouts of ``bc1145a`` and
+   ``c1c4de5``, both modes at SS and FF.
+
+``signoff-slice-c1c4de5``
+   ``signoff run signoff/search_slice.toml --record`` on the slice of
+   ``c1c4de5``. SIGNOFF PASS, 28 checks, power over the whole workload.
+
+``signoff-mazurka-de72515`` and ``signoff-slice-4ecc63d``
+   Whole runs stopped after the gate-level run failed: the memory models did
+   not find queue bank B of slice 1 under the flattened instance names, and
+   ``BIST_FAIL`` read 00100000 where 00100020 was due.
+
+``ci-3d37ce7``
+   ``.ci/run`` with an empty home folder in a checkout of its own: every step
+   passed in 15 minutes.
+
+``signoff-slice-3d37ce7``
+   ``signoff run signoff/search_slice.toml --record``: SIGNOFF PASS, 28
+   checks, with power at the workload's busiest window (35.98 mW).
+
+``checks-e246504``
+   ``make flat final-check-search_slice final-check-mazurka verify`` on the
+   layouts of ``c1c4de5``: every step passed. SLVT share 1.0% of the slice's
+   34,372 cells and 0.5% of the top's 48,523.
