@@ -30,7 +30,7 @@ $(BUILD)/%.inputs: FORCE
 
 # Slice: synthesis, then each layout stage reads the database of the one before
 SLICE := $(BUILD)/search_slice
-SLICE_COMMON := flow/setup.tcl flow/search_slice/settings.tcl
+SLICE_COMMON := flow/setup.tcl tools/layout_hooks.tcl flow/search_slice/settings.tcl
 
 STAMP_search_slice_synth        = $(RTL_search_slice) constraints/search_slice_func.sdc tools/synth.tcl tools/tools.mk flow/config.mk
 STAMP_search_slice_floorplan    = $(SLICE)/synth.v flow/floorplan.tcl flow/search_slice/floorplan.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
@@ -103,7 +103,7 @@ equiv: $(SLICE)/equiv.ok
 
 # Top level, with the slice's abstract placed four times
 TOP := $(BUILD)/mazurka
-TOP_COMMON := flow/setup.tcl flow/mazurka/settings.tcl $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib
+TOP_COMMON := flow/setup.tcl tools/layout_hooks.tcl flow/mazurka/settings.tcl $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib
 TOP_ROUTE_COMMON := $(TOP_COMMON) $(SLICE)/search_slice_fast.lib
 
 STAMP_mazurka_synth        = $(RTL_mazurka) constraints/mazurka_func.sdc tools/synth.tcl tools/tools.mk flow/config.mk
