@@ -43,8 +43,9 @@ fi
 ) &
 make_run=$!
 
-# Once the slice's whole run has written its report, apply the release bars at
-# each level beside the rest of make signoff, and draw the DRC windows again
+# Once the slice's whole run has written its report, both levels are built:
+# apply the release bars at each level beside the rest of make signoff, draw
+# the DRC windows again and write the hand-off views
 while [ ! -f build/signoff/search_slice/report.json ] && kill -0 $make_run 2> /dev/null; do
   sleep 30
 done
@@ -61,11 +62,14 @@ done
   echo "$failed" > "$out/drc.failed"
 ) &
 
-# Hand-off views, their manifest and the stand-alone SDCs, once make signoff
-# has left the build folder
-wait $make_run
-step handoff make handoff THREADS=4
-step handoff-check make handoff-check THREADS=4
+# Hand-off views, their manifest and the stand-alone SDCs, which read the
+# layouts that make signoff has built by now
+(
+  failed=""
+  step handoff make handoff THREADS=4
+  step handoff-check make handoff-check THREADS=4
+  echo "$failed" > "$out/handoff.failed"
+) &
 wait
 failed="$failed $(cat "$out"/*.failed 2> /dev/null | tr '\n' ' ')"
 failed=$(echo $failed)
