@@ -237,19 +237,19 @@ Results
      - 48,523
    * - Power (mW)
      - 35.3
-     - 35.1
+     - 36.0
      - 191.1
-     - TOP_POWER
+     - 195.0
    * - Worst hold at FF (ps)
      - +6.7
      - +8.9
      - +8.7
-     - TOP_HOLD
+     - +6.0
    * - Worst setup at SS (ps)
      - +121.2
      - +105.7
      - +140.2
-     - TOP_SETUP
+     - +125.9
    * - Global route overflow, first routes / final (tracks)
      - 2,908 / 4
      - 2,833 / 3
@@ -257,8 +257,12 @@ Results
      - 155,838 / 18
 
 Power, hold and setup are sign-off's (runs ``signoff-slice-bc1145a``,
-``signoff-mazurka-df4af27``, ``signoff-slice-c1c4de5`` and
-``signoff-mazurka-c1c4de5``). The overflow is that of the global route stage,
+``signoff-mazurka-df4af27``, ``signoff-slice-3d37ce7`` and
+``signoff-mazurka-e246504``, the last two on the layouts of ``c1c4de5``).
+The power of ``bc1145a`` is the mean over the whole workload, and that of
+``c1c4de5`` the mean over its busiest window of 640 ns, which sign-off now
+takes as peak load, so the two do not compare. Over the whole workload the
+new slice drew 35.1 mW (run ``signoff-slice-c1c4de5``). The overflow is that of the global route stage,
 whose last few tracks detailed routing clears with no violation at either
 level. The slice lost 15 ps of setup at SS, which the longer scan wires of the
 reordered chains and the delay cells' slower edges account for in part. No

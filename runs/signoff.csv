@@ -4,33 +4,33 @@ mazurka,bench_merge_cycles,35
 mazurka,bench_peak_end_ns,3520
 mazurka,bench_peak_start_ns,2880
 mazurka,bench_unpadded_distances_per_cycle,0.764
-mazurka,cell_area_um2,7574.54
+mazurka,cell_area_um2,7266.44
 mazurka,core_area_um2,138312
 mazurka,die_area_um2,138312
-mazurka,excepted_endpoints,1004
-mazurka,exceptions,14
-mazurka,hold_slack_ns,0.00867
+mazurka,excepted_endpoints,1254
+mazurka,exceptions,13
+mazurka,hold_slack_ns,0.005986
 mazurka,max_delays_ns,29.5
 mazurka,period_ns,1.25
-mazurka,power_mw,191.094
-mazurka,setup_slack_ns,0.14021
+mazurka,power_mw,195.045
+mazurka,setup_slack_ns,0.125915
 mazurka,synth_cells,34292
-mazurka,timed_endpoints,45814
-mazurka,wire_length_um,692497
+mazurka,timed_endpoints,56048
+mazurka,wire_length_um,694743
 search_slice,bench_distances_per_cycle,0.853
 search_slice,bench_merge_cycles,35
 search_slice,bench_peak_end_ns,3520
 search_slice,bench_peak_start_ns,2880
 search_slice,bench_unpadded_distances_per_cycle,0.764
-search_slice,cell_area_um2,5837.5
+search_slice,cell_area_um2,5738.64
 search_slice,core_area_um2,19261.9
 search_slice,die_area_um2,19261.9
 search_slice,excepted_endpoints,0
-search_slice,exceptions,2
-search_slice,hold_slack_ns,0.006676
+search_slice,exceptions,1
+search_slice,hold_slack_ns,0.008937
 search_slice,period_ns,1.25
-search_slice,power_mw,35.2901
-search_slice,setup_slack_ns,0.121219
+search_slice,power_mw,35.9803
+search_slice,setup_slack_ns,0.105734
 search_slice,synth_cells,30812
-search_slice,timed_endpoints,35424
-search_slice,wire_length_um,237669
+search_slice,timed_endpoints,43948
+search_slice,wire_length_um,240562
