@@ -383,6 +383,36 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - [#reader2]_
      - [#reader2]_
      - ``hold-and-scan.rst``
+   * - ``signoff-mazurka-e246504``
+     - ``mazurka``
+     - sign-off, PASS
+     - +125.9
+     - 0 [#tns]_
+     - +6.0
+     - 18 [#overflow2]_
+     - 0 [#drc]_
+     - 138,312
+     - ``hold-and-scan.rst``
+   * - ``drop-e246504``
+     - both
+     - drop of each placement
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - ``hold-and-scan.rst``
+   * - ``handoff-e246504``
+     - both
+     - hand-off views and SDC check
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#norecord]_
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -586,3 +616,18 @@ Commands
    ``make flat final-check-search_slice final-check-mazurka verify`` on the
    layouts of ``c1c4de5``: every step passed. SLVT share 1.0% of the slice's
    34,372 cells and 0.5% of the top's 48,523.
+
+``signoff-mazurka-e246504``
+   ``signoff run signoff/mazurka.toml --record`` on the top of ``c1c4de5``:
+   SIGNOFF PASS, 29 checks, 195.0 mW over the busiest window, drop 1.32% on
+   VDD and 1.21% on VSS.
+
+``drop-e246504``
+   ``make drop`` on the reports of ``signoff-slice-3d37ce7`` and
+   ``signoff-mazurka-e246504``: every placement within 3% at 1.25 times peak
+   power, the worst 1.875% (``u_slice3``, VDD).
+
+``handoff-e246504``
+   ``make handoff handoff-check`` on the layouts of ``c1c4de5``: the views of
+   both levels, and 12 of 12 hand-off SDCs equal to the committed constraints
+   within 0.01 ps.
