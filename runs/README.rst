@@ -413,6 +413,46 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - [#reader2]_
      - [#reader2]_
      - [#norecord]_
+   * - ``release-1.0 make signoff``
+     - both
+     - whole sign-off, PASS
+     - +105.7 / +125.9
+     - 0 [#tns]_
+     - +8.9 / +6.0
+     - 3 / 18 [#overflow2]_
+     - 0 [#drc]_
+     - 19,262 / 138,312
+     - ``release-1.0.rst``
+   * - ``release-1.0 slice release bars``
+     - ``search_slice``
+     - sign-off with release bars, PASS
+     - +105.7
+     - 0 [#tns]_
+     - +8.9
+     - 3 [#overflow2]_
+     - 0 [#drc]_
+     - 19,262
+     - ``release-1.0.rst``
+   * - ``release-1.0 top release bars``
+     - ``mazurka``
+     - sign-off with release bars, PASS
+     - +125.9
+     - 0 [#tns]_
+     - +6.0
+     - 18 [#overflow2]_
+     - 0 [#drc]_
+     - 138,312
+     - ``release-1.0.rst``
+   * - ``release-1.0 slice DRC draw 2``
+     - ``search_slice``
+     - DRC, seed 2
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - [#reader2]_
+     - 0 [#drc]_
+     - 19,262
+     - ``release-1.0.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -631,3 +671,13 @@ Commands
    ``make handoff handoff-check`` on the layouts of ``c1c4de5``: the views of
    both levels, and 12 of 12 hand-off SDCs equal to the committed constraints
    within 0.01 ps.
+
+``release-1.0``
+   ``scripts/release.sh 8`` at ``9b5461b`` in a clean checkout with an empty
+   build folder: ``make signoff`` passed every step in 129 minutes, with
+   SIGNOFF PASS at both levels (slice first, figures as the slice over the
+   top in the table), the slice's release bars passed, the slice's second
+   DRC draw passed, and the hand-off views and their SDC check passed. The
+   top's release bars and second DRC draw were stopped in their DRC, and the
+   release bars ran again alone with every core: SIGNOFF PASS, 30 checks, in
+   3,560 s (record Release 1.0).
