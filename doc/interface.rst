@@ -336,38 +336,38 @@ addresses read 0 and ignore writes, and so do writes to read-only registers.
      - Bit i: memory i failed the last BIST run (memory numbers below)
    * - 0x10
      - ``DISTANCES``
-     - RO
+     - RO, WC
      - ``clk``
      - 0
      - Distances accepted on ``dret_*``, eight for each transfer, padding
        included
    * - 0x11
      - ``MERGES``
-     - RO
+     - RO, WC
      - ``clk``
      - 0
      - Batches merged
    * - 0x12
      - ``HITS``
-     - RO
+     - RO, WC
      - ``clk``
      - 0
      - Cache lookups that hit
    * - 0x13
      - ``MISSES``
-     - RO
+     - RO, WC
      - ``clk``
      - 0
      - AXI reads issued
    * - 0x14
      - ``DROPPED``
-     - RO
+     - RO, WC
      - ``clk``
      - 0
      - Returns dropped because their tag was not outstanding
    * - 0x15
      - ``AXI_ERRORS``
-     - RO
+     - RO, WC
      - ``clk``
      - 0
      - AXI reads that ended with an error
@@ -379,7 +379,51 @@ addresses read 0 and ignore writes, and so do writes to read-only registers.
      - Longest merge in cycles, from the first queue read to the last
        queue write
 
-Counters are 32 bits, wrap, and are cleared only by the core reset.
+Access RO is read-only. WC (new in release 1.1) means that the register
+reads as RO and that a write sets it to zero, whatever the write data. In
+release 1.0 every counter is RO.
+
+Counters are 32 bits and wrap. The core reset clears them all, and from
+release 1.1 a write clears one.
+
+Clearing a counter (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``DISTANCES``, ``MERGES``, ``HITS``, ``MISSES``, ``DROPPED`` or
+``AXI_ERRORS`` sets that counter to zero and leaves the other counters as
+they are. It is acknowledged like any other write, and a read that follows
+the acknowledge sees the counter counting up from zero. ``MERGE_MAX`` and the
+other RO registers still ignore writes, and no write changes the core reset
+or the search.
+
+The core takes the write in one ``clk`` cycle, which lies between the rise of
+``csr_req`` and the rise of ``csr_ack``. Where requests meet, the outcome is
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The counter counts in the cycle in which the clear is taken
+     - The clear wins. That cycle's count is lost, the counter holds zero
+       after the cycle and counts from the next one. Whether an event at the
+       ports within a few cycles of the write is counted is therefore free,
+       and a host that needs an exact figure clears while that traffic is
+       stopped
+   * - The counter holds 0xFFFF_FFFF
+     - The clear sets it to zero, as at any other value
+   * - The core is in reset
+     - The write waits, with ``csr_ack`` low, until the core is out of reset
+       and is then done, so the counter loses anything counted between the
+       end of the reset and the write
+   * - The register port is in reset
+     - A clear that the core has already taken is done, and its acknowledge
+       is dropped. One that the core had not taken is not done
+   * - BIST is running
+     - The clear is done. BIST, its result and ``STATUS`` are not changed
+   * - Two counters are cleared one after the other
+     - Each write clears only its own counter
 
 A write to ``BASE_LO`` or ``BASE_HI`` is taken only while no query is active.
 A taken base write clears every cache tag, with ``qcmd_ready`` low, and
