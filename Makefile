@@ -168,6 +168,10 @@ $(TOP)/mazurka_slow.lib $(TOP)/mazurka_typical.lib $(TOP)/mazurka_fast.lib: $(TO
 
 top-route: $(TOP)/final.odb $(TOP)/final.gds
 
+# Release 1.1: the counter-clear ECO on the routed top of release 1.0
+include tools/eco.mk
+include flow/counter_clear.mk
+
 # Bump map for the top's outline, written again only when the outline changes
 bump-map: $(TOP)/floorplan.odb
 	tclsh scripts/bump_map.tcl $(TOP)/floorplan.def 50 flow/mazurka/bumps.txt
@@ -202,9 +206,13 @@ HANDOFF_CORNERS := SS TT FF
 VIEWS_search_slice := $(SLICE)/final.gds $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib \
   $(SLICE)/search_slice_typical.lib $(SLICE)/search_slice_fast.lib $(SLICE)/final.v \
   $(SLICE)/final_slow.spef $(SLICE)/final_typical.spef $(SLICE)/final_fast.spef
-VIEWS_mazurka := $(TOP)/final.gds $(TOP)/mazurka.lef $(TOP)/mazurka_slow.lib \
-  $(TOP)/mazurka_typical.lib $(TOP)/mazurka_fast.lib $(TOP)/final.v \
-  $(TOP)/final_slow.spef $(TOP)/final_typical.spef $(TOP)/final_fast.spef
+VIEWS_mazurka := $(ECO_TOP)/final.gds $(ECO_TOP)/mazurka.lef $(ECO_TOP)/mazurka_slow.lib \
+  $(ECO_TOP)/mazurka_typical.lib $(ECO_TOP)/mazurka_fast.lib $(ECO_TOP)/final.v \
+  $(ECO_TOP)/final_slow.spef $(ECO_TOP)/final_typical.spef $(ECO_TOP)/final_fast.spef
+# The build folder of each level's views: release 1.1 hands off the slice of
+# release 1.0 and the top after the counter-clear ECO
+HANDOFF_BUILD_search_slice := $(BUILD)
+HANDOFF_BUILD_mazurka      := $(ECO)
 HANDOFF_SCRIPTS := scripts/handoff_sdc.tcl scripts/final_session.tcl scripts/manifest.py
 
 # The commit that the views are built from, asked of git in the Makefile's
@@ -217,7 +225,7 @@ HANDOFF_COMMIT = $(shell $(PYTHON_EXE) scripts/manifest.py describe $(HANDOFF_RO
 # its own on the final layout
 define handoff_level
 	@test -n "$(HANDOFF_HEAD)" || { echo "handoff: $(HANDOFF_ROOT) is not a git work tree, so no commit can be named"; exit 1; }
-	@rm -rf $(HANDOFF)/$(1); mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
+	@rm -rf $(HANDOFF)/$(1); mkdir -p $(HANDOFF)/$(1) $(HANDOFF_BUILD_$(1))/$(1)/logs
 	@for view in $(VIEWS_$(1)); do \
 	  name=$$(basename $$view); \
 	  case $$name in final.*|final_*) name=$(1)$${name#final};; esac; \
@@ -226,8 +234,8 @@ define handoff_level
 	@for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    case $$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; esac; \
-	    log=$(BUILD)/$(1)/logs/handoff_$${mode}_$$corner.log; \
-	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_BUILD=$(BUILD) \
+	    log=$(HANDOFF_BUILD_$(1))/$(1)/logs/handoff_$${mode}_$$corner.log; \
+	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_BUILD=$(HANDOFF_BUILD_$(1)) \
 	    HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$${mode}_$$view.sdc HANDOFF_COMMIT="$(HANDOFF_COMMIT)" \
 	      $(OPENROAD) -no_splash -exit -threads $(THREADS) scripts/handoff_sdc.tcl > $$log 2>&1 \
 	      || { tail -20 $$log; echo "handoff: $(1) $$mode $$corner failed, see $$log"; exit 1; }; \
@@ -249,17 +257,22 @@ handoff: handoff-search_slice handoff-mazurka
 # constraints with the sign-off helper, HANDOFF_JOBS sessions side by side
 HANDOFF_JOBS ?= 3
 handoff-check:
-	$(PYTHON_EXE) scripts/check_handoff.py --build $(BUILD) --handoff $(HANDOFF) --out $(BUILD)/handoff_check \
-	  --levels "$(HANDOFF_LEVELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" \
-	  --openroad $(OPENROAD) --threads $(THREADS) --jobs $(HANDOFF_JOBS)
+	@failed=0; for level in $(HANDOFF_LEVELS); do \
+	  case $$level in search_slice) build=$(HANDOFF_BUILD_search_slice);; mazurka) build=$(HANDOFF_BUILD_mazurka);; esac; \
+	  $(PYTHON_EXE) scripts/check_handoff.py --build $$build --handoff $(HANDOFF) --out $(BUILD)/handoff_check/$$level \
+	    --levels $$level --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" \
+	    --openroad $(OPENROAD) --threads $(THREADS) --jobs $(HANDOFF_JOBS) || failed=1; \
+	done; exit $$failed
 
-# Flat timing of both levels, each mode and corner in a session of its own
+# Flat timing of both levels, each mode and corner in a session of its own,
+# on the top after the ECO unless FLAT_ROOT names another build folder
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 .PHONY: flat
-flat: $(SLICE)/final.odb $(TOP)/final.odb
+FLAT_ROOT ?= $(ECO)
+flat: $(SLICE)/final.odb $(FLAT_ROOT)/mazurka/final.odb
 	@mkdir -p $(BUILD)/flat; failed=0; \
 	for run in $(FLAT_RUNS); do \
-	  FLAT_BUILD=$(BUILD) FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} \
+	  FLAT_BUILD=$(FLAT_ROOT) FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} \
 	    $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $(BUILD)/flat/$$run.log 2>&1 || failed=1; \
 	  grep -E '^flat:' $(BUILD)/flat/$$run.log || { echo "flat: $$run gave no result, see $(BUILD)/flat/$$run.log"; failed=1; }; \
 	done; \
@@ -279,15 +292,19 @@ hold-census: $(SLICE)/final.odb $(TOP)/final.odb
 	  grep -E '^census:' $(BUILD)/census/$$run.log; \
 	done; exit $$failed
 
-# Drop of each slice placement, from both levels' sign-off runs
+# Drop of each slice placement, from the slice's sign-off run and the top's
+# after the ECO (DROP_TOP=build/signoff/mazurka for release 1.0's top)
 .PHONY: drop
+DROP_TOP ?= $(BUILD)/signoff/mazurka_counter_clear
 drop:
-	tclsh scripts/placement_drop.tcl $(BUILD)/signoff/search_slice $(BUILD)/signoff/mazurka
+	tclsh scripts/placement_drop.tcl $(BUILD)/signoff/search_slice $(DROP_TOP)
 
-# Whole sign-off: every level to GDS, then sign-off of the slice and the top,
-# flat timing, the floorplan checks on the final layouts, the drop of each
-# placement and the project's own checks on the final netlists. It goes on past a failure and lists what failed.
-.PHONY: signoff
+# Whole sign-off of release 1.1: both levels of release 1.0 rebuilt to GDS
+# and compared with release 1.0's files, the counter-clear ECO on the top,
+# sign-off of the slice and of the top after the ECO, then flat timing, the
+# floorplan checks, the drop of each placement and the project's own checks on
+# the ECO's layout. It goes on past a failure and lists what failed.
+.PHONY: signoff signoff-1.0-top release-1.0-files
 signoff:
 	@failed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
@@ -295,22 +312,35 @@ signoff:
 	  else echo "signoff: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
 	step slice-layout $(MAKE) --no-print-directory slice-route; \
 	step top-layout $(MAKE) --no-print-directory top-route $(TOP)/mazurka.lef; \
+	step release-1.0-files $(MAKE) --no-print-directory release-1.0-files; \
+	step eco-layout $(MAKE) --no-print-directory eco-route $(ECO_TOP)/mazurka.lef; \
 	step slice-signoff signoff run signoff/search_slice.toml --out $(BUILD)/signoff/search_slice; \
-	step top-signoff signoff run signoff/mazurka.toml --out $(BUILD)/signoff/mazurka; \
+	step top-signoff signoff run signoff/mazurka_counter_clear.toml --out $(BUILD)/signoff/mazurka_counter_clear; \
 	step flat $(MAKE) --no-print-directory flat; \
 	step slice-check $(MAKE) --no-print-directory final-check-search_slice; \
-	step top-check $(MAKE) --no-print-directory final-check-mazurka; \
+	step top-check $(MAKE) --no-print-directory final-check-mazurka-eco; \
 	step drop $(MAKE) --no-print-directory drop; \
-	step verify $(MAKE) --no-print-directory verify; \
+	step verify $(MAKE) --no-print-directory verify VERIFY_TOP_NETLIST=$(ECO_TOP)/final.v; \
+	step verify-counter-clear $(MAKE) --no-print-directory verify-counter-clear; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Sign-off of release 1.0's top, which the ECO leaves as it was built
+signoff-1.0-top: $(TOP)/final.odb $(TOP)/final.gds
+	signoff run signoff/mazurka.toml --out $(BUILD)/signoff/mazurka
+
+# The rebuilt netlists and DEF files of release 1.0 against its own
+release-1.0-files: $(SLICE)/final.odb $(TOP)/final.odb
+	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.0.sha256
+
 # Floorplan and scan targets on a level's final layout
-.PHONY: final-check-search_slice final-check-mazurka
+.PHONY: final-check-search_slice final-check-mazurka final-check-mazurka-eco
 final-check-search_slice: $(SLICE)/final.odb
 	$(call check_level,search_slice,$(SLICE)/final.def)
 final-check-mazurka: $(TOP)/final.odb
 	$(call check_level,mazurka,$(TOP)/final.def)
+final-check-mazurka-eco: $(ECO_TOP)/final.odb
+	$(call check_level,mazurka,$(ECO_TOP)/final.def)
 
 # Pictures of the placed levels, without the supply straps
 SLICE_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -305,18 +305,19 @@ worst setup and hold over all shift paths, not those from ``scan_en`` alone.
 Crosstalk repair
 ----------------
 
-The layout tool's repair also cures nets against crosstalk, which no limit of
-the project asks for, and the clock tree stage turns that off. To see what it
-costs, both levels were built again from the clock tree to the ECO with the
-cures left on. The slice came out cell for cell the same. In the top, global
-routing added 8,244 buffers in 7,569 nets into or over the slices ("nets into
-or over blocks that need sharper edges"), 17% more cells. Global routing then
-ended with 11 tracks of overflow in place of 18, hold repair inserted 5,657
-cells in place of 6,046 (by the stages' logs), and setup at SS fell from
-+123.2 to +117.8 ps at the ECO.
-8,244 buffers for a check that no limit asks for are the reason that the
-cures stay off. Crosstalk stays unchecked, and the integration notes list
-it.
+The layout tool's repair can also cure nets against crosstalk, and the clock
+tree stage turns that off. To see what it costs, both levels were built again
+from the clock tree to the ECO with the cures left on (run
+``crosstalk-c1c4de5``). The slice came out cell for cell the same. In the top,
+global routing added 8,244 buffers in 7,569 nets into or over the slices
+("nets into or over blocks that need sharper edges"), 17% more cells. Global
+routing then ended with 11 tracks of overflow in place of 18, hold repair
+inserted 5,657 cells in place of 6,046 (by the stages' logs), and setup at SS
+fell from +123.2 to +117.8 ps at the ECO.
+
+The cures stay off because of that measured cost: 8,244 buffers, 17% of the
+top's cells, in the nets into or over the slices, for setup 5.4 ps worse.
+Crosstalk stays not analysed, and the integration notes list it.
 
 What was not done
 -----------------

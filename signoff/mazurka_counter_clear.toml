@@ -1,0 +1,27 @@
+# Mazurka-GSS top level after the counter-clear ECO of release 1.1
+include = ["signoff/mazurka.limits.toml", "signoff/mazurka.sources.toml", "signoff/mazurka.common.toml",
+  "signoff/mazurka_counter_clear.swept.toml"]
+design = "build/eco/counter_clear/src/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/counter_clear/synth.v"
+def = "build/eco/counter_clear/mazurka/final.def"
+gds = "build/eco/counter_clear/mazurka/final.gds"
+
+# The routed top of release 1.0, which the ECO patches in place
+[frozen]
+start = "build/mazurka/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 is a functional ECO on the routed top of release 1.0, which the chip around it has placed and routed against"
+
+# Targets of the ECO: no start cell moves, and the new cells stay within
+# twice the 750 cells of the changed registers' fan-in cones in the patched
+# netlist, as the cone script counts them
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1500
