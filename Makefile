@@ -303,7 +303,10 @@ drop:
 # and compared with release 1.0's files, the counter-clear ECO on the top,
 # sign-off of the slice and of the top after the ECO, then flat timing, the
 # floorplan checks, the drop of each placement and the project's own checks on
-# the ECO's layout. It goes on past a failure and lists what failed.
+# the ECO's layout. The slice's sign-off runs beside the top's layout. It goes
+# on past a failure and lists what failed.
+SLICE_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS   ?= 11
 .PHONY: signoff signoff-1.0-top release-1.0-files
 signoff:
 	@failed=""; \
@@ -311,11 +314,14 @@ signoff:
 	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
 	  else echo "signoff: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
 	step slice-layout $(MAKE) --no-print-directory slice-route; \
+	mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/slice.failed; \
+	( step slice-signoff signoff run signoff/search_slice.toml -j $(SLICE_SIGNOFF_JOBS) --out $(BUILD)/signoff/search_slice \
+	    || echo slice-signoff > $(BUILD)/signoff/slice.failed ) & slice_run=$$!; \
 	step top-layout $(MAKE) --no-print-directory top-route $(TOP)/mazurka.lef; \
 	step release-1.0-files $(MAKE) --no-print-directory release-1.0-files; \
 	step eco-layout $(MAKE) --no-print-directory eco-route $(ECO_TOP)/mazurka.lef; \
-	step slice-signoff signoff run signoff/search_slice.toml --out $(BUILD)/signoff/search_slice; \
-	step top-signoff signoff run signoff/mazurka_counter_clear.toml --out $(BUILD)/signoff/mazurka_counter_clear; \
+	wait $$slice_run; if [ -f $(BUILD)/signoff/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
+	step top-signoff signoff run signoff/mazurka_counter_clear.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/mazurka_counter_clear; \
 	step flat $(MAKE) --no-print-directory flat; \
 	step slice-check $(MAKE) --no-print-directory final-check-search_slice; \
 	step top-check $(MAKE) --no-print-directory final-check-mazurka-eco; \

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Release run
 #
-# Usage: scripts/release.sh [THREADS]   (from a clean checkout, with an empty build folder)
+# Usage: scripts/release.sh [THREADS] [DRC_SEED]   (from a clean checkout, with an empty build folder)
 
 set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
+drc_seed=${2:-3}
 out=build/release
 mkdir -p "$out"
 failed=""
@@ -30,12 +31,13 @@ if [ -n "$(git status --porcelain)" ]; then
   echo "release: the checkout has changes; a release needs a clean one"
   exit 1
 fi
-if [ -d build/search_slice ] || [ -d build/mazurka ]; then
+if [ -d build/search_slice ] || [ -d build/mazurka ] || [ -d build/eco ]; then
   echo "release: build/ holds earlier layouts; a release starts from an empty one"
   exit 1
 fi
 
-# Rebuild both levels, sign them off and run the project's checks
+# Rebuild release 1.0, apply the ECO, sign off the slice and the ECO's top,
+# and run the project's checks
 (
   failed=""
   step make-signoff make signoff THREADS="$threads"
@@ -43,27 +45,23 @@ fi
 ) &
 make_run=$!
 
-# Once the slice's whole run has written its report, both levels are built:
-# apply the release bars at each level beside the rest of make signoff, draw
-# the DRC windows again and write the hand-off views
-while [ ! -f build/signoff/search_slice/report.json ] && kill -0 $make_run 2> /dev/null; do
-  sleep 30
-done
+# The slice's release bars, once make signoff has signed the slice off
 (
   failed=""
-  step release-slice signoff run signoff/search_slice.toml --release -j 6 --out "$out/search_slice"
-  step release-top signoff run signoff/mazurka.toml --release -j 6 --out "$out/mazurka"
-  echo "$failed" > "$out/release.failed"
+  while [ ! -f build/signoff/search_slice/report.json ] && kill -0 $make_run 2> /dev/null; do
+    sleep 30
+  done
+  step release-slice signoff run signoff/search_slice.toml --release -j 4 --out "$out/search_slice"
+  echo "$failed" > "$out/release-slice.failed"
 ) &
-(
-  failed=""
-  step drc-slice signoff run signoff/search_slice.toml --only drc --seed 2 -j 3 --out "$out/drc_slice"
-  step drc-top signoff run signoff/mazurka.toml --only drc --seed 2 -j 3 --out "$out/drc_top"
-  echo "$failed" > "$out/drc.failed"
-) &
+wait $make_run
 
-# Hand-off views, their manifest and the stand-alone SDCs, which read the
-# layouts that make signoff has built by now
+# The top's release bars, and the hand-off views beside them
+(
+  failed=""
+  step release-top signoff run signoff/mazurka_counter_clear.toml --release -j 8 --out "$out/mazurka_counter_clear"
+  echo "$failed" > "$out/release-top.failed"
+) &
 (
   failed=""
   step handoff make handoff THREADS=4
@@ -71,9 +69,12 @@ done
   echo "$failed" > "$out/handoff.failed"
 ) &
 wait
+
+# One more draw of the top's DRC windows, alone on the machine so that it ends
+step drc-top signoff run signoff/mazurka_counter_clear.toml --only drc --seed "$drc_seed" -j "$(nproc)" --out "$out/drc_top_seed$drc_seed"
+
 failed="$failed $(cat "$out"/*.failed 2> /dev/null | tr '\n' ' ')"
 failed=$(echo $failed)
-
 if [ -n "$failed" ]; then
   echo "release: failed: $failed"
   exit 1
