@@ -407,10 +407,14 @@ as follows:
      - Outcome
    * - The counter counts in the cycle in which the clear is taken
      - The clear wins. That cycle's count is lost, the counter holds zero
-       after the cycle and counts from the next one. Whether an event at the
-       ports within a few cycles of the write is counted is therefore free,
-       and a host that needs an exact figure clears while that traffic is
-       stopped
+       after the cycle and counts from the next one. A counter counts an
+       event at most 8 ``clk`` cycles after it. For ``MERGES`` and ``HITS``
+       the event is a merge or a cache lookup, which ends before the result
+       header of its query leaves, and for the other counters it is a
+       transfer at the ports. Whether an event from 8 cycles before the rise
+       of ``csr_req`` to the rise of ``csr_ack`` is counted is therefore
+       free, and a host that needs an exact figure clears while that traffic
+       is stopped
    * - The counter holds 0xFFFF_FFFF
      - The clear sets it to zero, as at any other value
    * - The core is in reset

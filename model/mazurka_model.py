@@ -226,3 +226,75 @@ def search(command, key, graph):
     entries = [(dist, node) for dist, node, _ in queue.entries[:count]]
     return Result(STATUS_OK, command.slot, hops, entries, len(requested), marking_passes,
                   requested)
+
+
+# Statistics counters
+
+RELEASES = ("1.0", "1.1")
+
+COUNTER_ADDRESSES = {"DISTANCES": 0x10, "MERGES": 0x11, "HITS": 0x12,
+                     "MISSES": 0x13, "DROPPED": 0x14, "AXI_ERRORS": 0x15}
+MERGE_MAX_ADDRESS = 0x16
+
+# Most clk cycles from an event to its count in the counter. The bench
+# takes the same number for the free window around a clear.
+COUNT_WINDOW = 8
+
+
+class Counters:
+    """The counters of the core, one clk cycle at a time. Release 1.0 ignores
+    every write, and from release 1.1 a write to a counter clears it."""
+
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
+        self.release = release
+        self.values = dict.fromkeys(COUNTER_ADDRESSES, 0)
+        self.merge_max = 0
+
+    def reset(self):
+        self.values = dict.fromkeys(COUNTER_ADDRESSES, 0)
+        self.merge_max = 0
+
+    def clears(self, address):
+        """Return the counter that a write to address clears, or None."""
+        if self.release == "1.0":
+            return None
+        for name, counter_address in COUNTER_ADDRESSES.items():
+            if counter_address == address:
+                return name
+        return None
+
+    def cycle(self, counts=None, write=None, merge_length=None):
+        """Run one cycle. counts maps a counter to its step in this cycle,
+        write is the (address, data) that the core takes in it, and
+        merge_length the length of a merge that ends in it."""
+        cleared = self.clears(write[0]) if write is not None else None
+        for name, step in (counts or {}).items():
+            self.values[name] = (self.values[name] + step) & MASK32
+
+        # The clear wins, so this cycle's count is lost
+        if cleared is not None:
+            self.values[cleared] = 0
+        if merge_length is not None:
+            self.merge_max = max(self.merge_max, merge_length)
+
+    def read(self, address):
+        for name, counter_address in COUNTER_ADDRESSES.items():
+            if counter_address == address:
+                return self.values[name]
+        if address == MERGE_MAX_ADDRESS:
+            return self.merge_max
+        raise ValueError(f"address {address:#x} is not a counter")
+
+
+def clear_bounds(events, request, acknowledge, window=COUNT_WINDOW):
+    """Return the least and the greatest count that a counter can hold after
+    a clear, once every event has been counted. events lists (cycle, step) of
+    the events at the ports, request is the first clk cycle after the rise of
+    csr_req and acknowledge the first one after the rise of csr_ack. The
+    clear is taken in a cycle from request to acknowledge - 1, and an event
+    is counted 0 to window cycles after its own cycle."""
+    least = sum(step for cycle, step in events if cycle >= acknowledge)
+    greatest = sum(step for cycle, step in events if cycle > request - window)
+    return least & MASK32, greatest & MASK32

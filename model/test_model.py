@@ -1,14 +1,16 @@
 """Reference model unit tests"""
 
 import pathlib
+import random
 import sys
 import unittest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
-from mazurka_model import (NO_NODE, STATUS_AXI_ERROR, STATUS_BAD, STATUS_OK,  # noqa: E402
-                           Command, Graph, Queue, VisitedFilter, distance,
+from mazurka_model import (COUNT_WINDOW, COUNTER_ADDRESSES, MERGE_MAX_ADDRESS,  # noqa: E402
+                           NO_NODE, STATUS_AXI_ERROR, STATUS_BAD, STATUS_OK, Command,
+                           Counters, Graph, Queue, VisitedFilter, clear_bounds, distance,
                            filter_hash, mix, raw_tag, search)
 
 
@@ -182,6 +184,112 @@ class SearchTest(unittest.TestCase):
             queue.merge([(distance(1, node), node)])
         whole.merge([(distance(1, node), node) for node in graph.neighbors(99)[:24]])
         self.assertEqual(queue.entries, whole.entries)
+
+
+class CounterTest(unittest.TestCase):
+    # Writes that reach the core but clear nothing: ID, CORE, STATUS, BIST_FAIL,
+    # MERGE_MAX and unmapped addresses
+    IGNORED = (0x00, 0x01, 0x02, 0x05, 0x08, 0x09, 0x0F, MERGE_MAX_ADDRESS, 0x17, 0xFF)
+    DATA = (0, 1, 0xFFFF_FFFF, 0x8000_0000, 0x5A5A_A5A5)
+
+    def loaded(self, release):
+        counters = Counters(release)
+        for step, name in enumerate(COUNTER_ADDRESSES, start=1):
+            counters.values[name] = 0x100 * step + step
+        counters.merge_max = 37
+        return counters
+
+    def test_default_is_release_1_0(self):
+        self.assertEqual(Counters().release, "1.0")
+        with self.assertRaises(ValueError):
+            Counters("1.2")
+
+    def test_release_1_0_ignores_counter_writes(self):
+        counters = self.loaded("1.0")
+        before = dict(counters.values)
+        for address in COUNTER_ADDRESSES.values():
+            counters.cycle(write=(address, 0))
+        self.assertEqual(counters.values, before)
+
+    def test_write_clears_only_its_counter_whatever_the_data(self):
+        for data in self.DATA:
+            for name, address in COUNTER_ADDRESSES.items():
+                counters = self.loaded("1.1")
+                expected = dict(counters.values, **{name: 0})
+                counters.cycle(write=(address, data))
+                self.assertEqual(counters.values, expected)
+                self.assertEqual(counters.read(MERGE_MAX_ADDRESS), 37)
+
+    def test_counters_cleared_one_after_the_other(self):
+        counters = self.loaded("1.1")
+        names = list(COUNTER_ADDRESSES)
+        for position, name in enumerate(reversed(names)):
+            counters.cycle(write=(COUNTER_ADDRESSES[name], 0xFFFF_FFFF))
+            cleared = names[len(names) - 1 - position:]
+            for other in names:
+                self.assertEqual(counters.values[other] == 0, other in cleared, other)
+
+    def test_other_writes_change_nothing(self):
+        for release in ("1.0", "1.1"):
+            counters = self.loaded(release)
+            before = (dict(counters.values), counters.merge_max)
+            for address in self.IGNORED:
+                for data in self.DATA:
+                    counters.cycle(write=(address, data))
+            self.assertEqual((counters.values, counters.merge_max), before)
+
+    def test_clear_wins_over_a_count_in_its_cycle(self):
+        counters = self.loaded("1.1")
+        counters.cycle(counts={"DISTANCES": 8, "MERGES": 3, "HITS": 1},
+                       write=(COUNTER_ADDRESSES["DISTANCES"], 0))
+        self.assertEqual(counters.values["DISTANCES"], 0)
+        self.assertEqual(counters.values["MERGES"], 0x202 + 3)
+        self.assertEqual(counters.values["HITS"], 0x303 + 1)
+        counters.cycle(counts={"DISTANCES": 8})
+        self.assertEqual(counters.values["DISTANCES"], 8)
+
+    def test_full_counter_clears_and_wraps(self):
+        for name, address in COUNTER_ADDRESSES.items():
+            counters = Counters("1.1")
+            counters.values[name] = 0xFFFF_FFFF
+            self.assertEqual(counters.read(address), 0xFFFF_FFFF)
+            counters.cycle(counts={name: 1}, write=(address, 0x1234))
+            self.assertEqual(counters.read(address), 0)
+            counters.values[name] = 0xFFFF_FFF8
+            counters.cycle(counts={name: 8})
+            self.assertEqual(counters.read(address), 0)
+
+    def test_reset_clears_every_counter(self):
+        counters = self.loaded("1.1")
+        counters.reset()
+        self.assertEqual(set(counters.values.values()), {0})
+        self.assertEqual(counters.merge_max, 0)
+
+    def test_clear_bounds_hold_every_take_cycle_and_latency(self):
+        # Events at random cycles around a clear requested in cycle 40 and
+        # acknowledged in cycle 52, against every take cycle and latency
+        rng = random.Random(11)
+        request, acknowledge = 40, 52
+        for _ in range(20):
+            events = sorted((rng.randrange(20, 80), rng.choice((1, 8))) for _ in range(30))
+            least, greatest = clear_bounds(events, request, acknowledge)
+            seen = set()
+            for take in range(request, acknowledge):
+                for latency in range(COUNT_WINDOW + 1):
+                    counters = Counters("1.1")
+                    for cycle in range(100):
+                        steps = sum(step for event, step in events if event + latency == cycle)
+                        write = (COUNTER_ADDRESSES["DISTANCES"], 0) if cycle == take else None
+                        counters.cycle(counts={"DISTANCES": steps}, write=write)
+                    value = counters.values["DISTANCES"]
+                    self.assertTrue(least <= value <= greatest, (take, latency, value))
+                    seen.add(value)
+            self.assertEqual((min(seen), max(seen)), (least, greatest))
+
+    def test_clear_bounds_without_events_are_zero(self):
+        self.assertEqual(clear_bounds([], 40, 52), (0, 0))
+        self.assertEqual(clear_bounds([(10, 8), (32, 8)], 40, 52), (0, 0))
+        self.assertEqual(clear_bounds([(33, 8), (60, 1)], 40, 52), (1, 9))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,14 @@
+deliberate test bug: a write to HITS clears MISSES and a write to MISSES clears HITS
+--- a/build/eco/counter_clear/src/rtl/top/mz_regs.sv
++++ b/build/eco/counter_clear/src/rtl/top/mz_regs.sv
+@@ -69,8 +69,8 @@
+ 
+   assign clear_distances  = access && access_write && (access_address == ADDRESS_DISTANCES);
+   assign clear_merges     = access && access_write && (access_address == ADDRESS_MERGES);
+-  assign clear_hits       = access && access_write && (access_address == ADDRESS_HITS);
+-  assign clear_misses     = access && access_write && (access_address == ADDRESS_MISSES);
++  assign clear_hits       = access && access_write && (access_address == ADDRESS_MISSES);
++  assign clear_misses     = access && access_write && (access_address == ADDRESS_HITS);
+   assign clear_dropped    = access && access_write && (access_address == ADDRESS_DROPPED);
+   assign clear_axi_errors = access && access_write && (access_address == ADDRESS_AXI_ERRORS);
+ 
