@@ -80,3 +80,12 @@ eco-route: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
 eco-swept: $(ECO_TOP)/eco.odb
 	$(PYTHON_EXE) scripts/eco_swept.py $(ECO_TOP)/reports/eco_removed.txt "the counter-clear ECO" \
 	  > signoff/mazurka_counter_clear.swept.toml
+
+# Full counters and the exact cycle of a clear, on the patched RTL and on the
+# ECO's final netlist
+.PHONY: verify-counter-clear
+verify-counter-clear: $(ECO_SRC)/design.json $(ECO_TOP)/final.odb
+	SIM="$(SIM_RUN)" THREADS=$(THREADS) VERIFY_OUT=$(BUILD)/verif/clear_rtl \
+	  eco/counter_clear/verify_clear.sh RTL $(ECO_SRC)/design.json
+	SIM="$(SIM_RUN)" THREADS=$(THREADS) VERIFY_OUT=$(BUILD)/verif/clear_netlist \
+	  eco/counter_clear/verify_clear.sh NETLIST $(ECO_TOP)/final.v $(ECO_SRC)/design.json

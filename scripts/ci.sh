@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI steps, run as three groups side by side
+# CI steps, run as four groups side by side
 set -uo pipefail
 
 build=${CI_BUILD:?set CI_BUILD}
@@ -48,8 +48,18 @@ layout() {
   step top-early signoff run signoff/mazurka.toml --early "$build/mazurka/synth.v" --out "$build/signoff/mazurka-early"
 }
 
+# The patched sources of release 1.1, which the ECO's configuration names
+counter_clear() {
+  if step eco-sources "$make_command" --no-print-directory eco-sources; then
+    verification mazurka_counter_clear
+  else
+    echo "mazurka_counter_clear-bench mazurka_counter_clear-mutants mazurka_counter_clear-coverage" >> "$failed"
+  fi
+}
+
 verification search_slice &
 verification mazurka &
+counter_clear &
 layout &
 wait
 
