@@ -17,6 +17,24 @@ mazurka,setup_slack_ns,0.125915
 mazurka,synth_cells,34292
 mazurka,timed_endpoints,56048
 mazurka,wire_length_um,694743
+mazurka_counter_clear,bench_distances_per_cycle,0.853
+mazurka_counter_clear,bench_merge_cycles,35
+mazurka_counter_clear,bench_peak_end_ns,3520
+mazurka_counter_clear,bench_peak_start_ns,2880
+mazurka_counter_clear,bench_unpadded_distances_per_cycle,0.764
+mazurka_counter_clear,cell_area_um2,7273.12
+mazurka_counter_clear,core_area_um2,138312
+mazurka_counter_clear,die_area_um2,138312
+mazurka_counter_clear,excepted_endpoints,2022
+mazurka_counter_clear,exceptions,13
+mazurka_counter_clear,hold_slack_ns,0.005986
+mazurka_counter_clear,max_delays_ns,29.5
+mazurka_counter_clear,period_ns,1.25
+mazurka_counter_clear,power_mw,195.049
+mazurka_counter_clear,setup_slack_ns,0.12377
+mazurka_counter_clear,synth_cells,34479
+mazurka_counter_clear,timed_endpoints,56048
+mazurka_counter_clear,wire_length_um,697648
 search_slice,bench_distances_per_cycle,0.853
 search_slice,bench_merge_cycles,35
 search_slice,bench_peak_end_ns,3520
