@@ -418,14 +418,16 @@ as follows:
    * - The counter holds 0xFFFF_FFFF
      - The clear sets it to zero, as at any other value
    * - The core is in reset
-     - The write waits, with ``csr_ack`` low, until the core is out of reset
-       and is then done, so the counter loses anything counted between the
-       end of the reset and the write
+     - The write waits, with ``csr_ack`` low, until the core is out of reset,
+       and is then done within a few cycles. The counter, which the reset
+       has already cleared, counts from zero after it
    * - The register port is in reset
-     - A clear that the core has already taken is done, and its acknowledge
-       is dropped. One that the core had not taken is not done
+     - A clear that the core takes before the reset has passed its
+       synchronizer into ``clk`` is done, and its acknowledge is dropped.
+       Whether a clear that is cut by the reset is done is therefore free,
+       and the host must read the counter, or clear it again, after the reset
    * - BIST is running
-     - The clear is done. BIST, its result and ``STATUS`` are not changed
+     - The clear is done. It does not change BIST, its result or ``STATUS``
    * - Two counters are cleared one after the other
      - Each write clears only its own counter
 

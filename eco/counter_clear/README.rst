@@ -241,9 +241,19 @@ the figures of release 1.0 (0.853 distances a cycle, 0.764 without padding,
      - ``random +seed=11``
      - 1.21
 
-The patched bench fails on the RTL of release 1.0, in the runs ``errors``,
-``bist`` and both ``random`` runs, where a counter keeps counting after its
-clear.
+Built by Verilator in a folder of its own with the RTL of release 1.0, the
+patched bench fails five runs (``core_reset``, ``errors``, ``bist`` and both
+``random`` runs), where a counter keeps its count after its clear. The other
+runs hold no clear, or accept a clear that was not done.
+
+Sign-off's coverage check on the patched sources reached 99.8% of the lines
+and 97.0% of the branches, with every line and branch of ``mz_regs`` covered.
+Its mutants check caught 28 of 30 mutants over all modules (2 more proved
+equivalent) and 18 of 20 in control logic. None of the drawn mutants lies in
+the clear logic, which the faults above cover. The four survivors are the
+core reset inverted in the stale flags of the cache's reads, the write enable
+of queue bank A of slice 2 stuck at 1, and a window compare of the queue
+merger stuck at 1 in slices 0 and 1.
 
 The directed bench passed on the patched RTL, on the synthesized netlist of
 the patched top (``build/eco/counter_clear/synth.v``) and on the final
@@ -263,12 +273,12 @@ Weaknesses
 
 * Whether a clear met a count in its own cycle cannot be seen at the ports,
   and nothing in the bench makes sure that it happens. A probe in a build of
-  the bench outside sign-off, whose random sequence differs from sign-off's,
-  counted 2 of 21 clears of ``DISTANCES`` and 3 of 21 of ``MERGES`` that met
-  a count with ``+seed=7``, and 3 and none with ``+seed=11``. In sign-off's
-  runs, ``count_wins_distances`` failed both random runs, so such meetings of
-  ``DISTANCES`` happen there too. A change of the random sequence can leave a
-  run without one.
+  the bench outside sign-off, whose random runs read the same counter values
+  as sign-off's, counted 2 of 21 clears of ``DISTANCES`` and 3 of 21 of
+  ``MERGES`` that met a count with ``+seed=7``, and 3 and none with
+  ``+seed=11``. In sign-off's runs, ``count_wins_distances`` failed both
+  random runs, so such meetings of ``DISTANCES`` happen there too. A change
+  of the random sequence can leave a run without one.
 * ``HITS`` has no lower bound while queries run, and its upper bound, the
   expansions of the queries that end after the clear, is wide (0 to 143 at
   the end of both random runs). A clear of ``HITS`` is checked exactly only
@@ -306,7 +316,8 @@ Weaknesses
   at the bench's clock phases, and plans each trial by it, and every trial
   checks that ``core_ack`` rose at that edge.
 * The netlist runs of the directed bench take the slice's RTL, not its
-  netlist. The sign-off bench ran on the RTL alone.
+  netlist. The runs above did not include sign-off's gate-level check of the
+  bench.
 * Writes to ``MERGE_MAX`` are checked with no traffic only. A ``MERGE_MAX``
   that a write zeroed for one cycle cannot be seen at the ports (see
   Faults).
