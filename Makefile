@@ -359,11 +359,13 @@ picture: $(SLICE)/detail_place.odb $(TOP)/detail_place.odb
 	$(call draw_level,search_slice,$(SLICE)/placed.def,$(BUILD)/search_slice_placed.png,$(SLICE_LEFS))
 	$(call draw_level,mazurka,$(TOP)/placed.def,$(BUILD)/mazurka_placed.png,$(TOP_LEFS))
 
-# Pictures of the routed levels, small enough to commit
+# Pictures of the routed levels and of the top after the ECO, small enough
+# to commit
 .PHONY: routed-picture
-routed-picture: $(SLICE)/final.odb $(TOP)/final.odb
+routed-picture: $(SLICE)/final.odb $(TOP)/final.odb $(ECO_TOP)/final.odb
 	$(call draw_level,search_slice,$(SLICE)/final.def,$(BUILD)/search_slice_routed.png,$(SLICE_LEFS),420)
 	$(call draw_level,mazurka,$(TOP)/final.def,$(BUILD)/mazurka_routed.png,$(TOP_LEFS),900)
+	$(call draw_level,mazurka,$(ECO_TOP)/final.def,$(BUILD)/mazurka_counter_clear_routed.png,$(TOP_LEFS),900)
 
 # Protocol models of the cache, outside CI
 model:
