@@ -454,6 +454,67 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - 19,262
      - ``release-1.0.rst``
 
+   * - ``rebuild-acdd274``
+     - both
+     - release 1.0 rebuilt to GDS
+     - +105.7 / +125.9 [#same]_
+     - 0 [#tns]_
+     - +8.9 / +6.0 [#same]_
+     - 3 / 18 [#overflow2]_
+     - 0 / 0 [#same]_
+     - 19,262 / 138,312
+     - ``release-1.1.rst``
+   * - ``eco-bdbad88``
+     - ``mazurka``
+     - counter-clear ECO, to GDS
+     - +95.0 [#ecoflow]_
+     - 0 [#tns]_
+     - +6.1 [#ecoflow]_
+     - [#ecoflow]_
+     - 0 [#ecoflow]_
+     - 138,312
+     - ``counter-clear-eco.rst``
+   * - ``signoff-eco-0546b4a``
+     - ``mazurka``
+     - sign-off of the ECO without DRC, PASS of every check run
+     - +123.8
+     - 0 [#tns]_
+     - +6.0
+     - [#ecoflow]_
+     - not run
+     - 138,312
+     - ``counter-clear-eco.rst``
+   * - ``release-1.1 make signoff``
+     - both
+     - whole sign-off, PASS
+     - +105.7 / +123.8
+     - 0 [#tns]_
+     - +8.9 / +6.0
+     - 3 / 18 [#overflow2]_
+     - 0 [#drc]_
+     - 19,262 / 138,312
+     - ``release-1.1.rst``
+   * - ``release-1.1 slice release bars``
+     - ``search_slice``
+     - sign-off with release bars, PASS
+     - +105.7
+     - 0 [#tns]_
+     - +8.9
+     - 3 [#overflow2]_
+     - 0 [#drc]_
+     - 19,262
+     - ``release-1.1.rst``
+   * - ``release-1.1 top DRC draw 3``
+     - ``mazurka``
+     - DRC, seed 3, on the ECO's layout
+     - [#drconly]_
+     - [#drconly]_
+     - [#drconly]_
+     - [#drconly]_
+     - 0 [#drc]_
+     - 138,312
+     - ``release-1.1.rst``
+
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
 .. [#placed] The run stopped after detailed placement, before routing, so it
@@ -468,6 +529,12 @@ that sign-off judged, and the area is that of the die, which the core fills.
 .. [#nolog] The global route log of this layout was not kept with the
    record.
 .. [#drc] Markers that sign-off judged, in the windows that its deck drew.
+.. [#ecoflow] The layout tool's own extraction and router check, at the end
+   of the ECO stage, which routes the changed nets incrementally and reports
+   no overflow.
+.. [#drconly] The run checked DRC alone.
+.. [#same] The layouts equal those of commit ``c1c4de5`` by SHA-256, so the
+   figures are those of that layout's sign-off runs.
    On the layouts of commit ``bc1145a`` the whole sign-off of run
    ``make-signoff-fa7f34c`` drew 42 of the slice's 208 windows and 286 of the
    top's 1,428, and run ``signoff-mazurka-df4af27`` drew 286 of the top's.
@@ -681,3 +748,29 @@ Commands
    top's release bars and second DRC draw were stopped in their DRC, and the
    release bars ran again alone with every core: SIGNOFF PASS, 30 checks, in
    3,560 s (record Release 1.0).
+
+``rebuild-acdd274``
+   ``make slice-route top-route`` in an empty build folder at ``acdd274``,
+   at the start of the release 1.1 work: the netlists, LEF, Liberty and SPEF
+   of both levels had the SHA-256 of release 1.0's record, and
+   ``runs/release-1.0.sha256`` took the netlists' and DEFs' hashes from it.
+
+``eco-bdbad88``
+   ``make eco-route`` on that rebuild: 750 cells copied, 639 swept, no start
+   cell moved, 0 router violations, 64 s for the ECO stage (record
+   Counter-clear ECO).
+
+``signoff-eco-0546b4a``
+   ``signoff run signoff/mazurka_counter_clear.toml`` in parts on the layout of
+   ``eco-bdbad88``: every check but DRC with ``--record`` (PASS, 48 minutes),
+   bench, coverage and gate-level simulation (PASS), mutants (28 of 30, 18 of
+   20) and the nine faults (all caught).
+
+``release-1.1``
+   ``scripts/release.sh 8 3`` at ``6a6de6a`` in a clean checkout with an empty
+   build folder, its later steps rearranged by hand: ``make signoff`` passed
+   every step in 9,205 s, with SIGNOFF PASS for the slice and for the ECO's
+   top (slice first, figures as the slice over the top in the table), the
+   slice's release bars passed, the third DRC draw of the top passed, and the
+   hand-off views and their SDC check passed. The top's release bars were
+   stopped before a verdict (record Release 1.1).
