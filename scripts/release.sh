@@ -2,13 +2,19 @@
 # Release run
 #
 # Usage: scripts/release.sh [THREADS] [DRC_SEED]   (from a clean checkout, with an empty build folder)
+#
+# Start it early in a session. On 15 cores make signoff takes about two and a
+# half hours, the top's release bars about one more and the DRC draw alone
+# about another, so the run ends about five hours after its start.
 
 set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
-drc_seed=${2:-3}
+drc_seed=${2:-4}
+slice_config=signoff/search_slice.toml
+top_config=signoff/mazurka_counter_clear.toml
+top_name=$(basename "$top_config" .toml)
 out=build/release
-mkdir -p "$out"
 failed=""
 
 # Run one step, log it and go on past a failure
@@ -16,7 +22,7 @@ step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "release: $name"
+  echo "release: $name started $(date -u +%H:%M)"
   if "$@" > "$out/$name.log" 2>&1; then
     echo "release: $name passed ($((SECONDS - start)) s)"
   else
@@ -26,18 +32,25 @@ step() {
   tail -n 1 "$out/$name.log" | sed "s/^/release: $name | /"
 }
 
+# Check the checkout, the build folder and the locked specification
 echo "release: commit $(git rev-parse HEAD)"
 if [ -n "$(git status --porcelain)" ]; then
   echo "release: the checkout has changes; a release needs a clean one"
   exit 1
 fi
-if [ -d build/search_slice ] || [ -d build/mazurka ] || [ -d build/eco ]; then
+if [ -d build/search_slice ] || [ -d build/mazurka ] || [ -d build/eco ] || [ -d build/r12 ]; then
   echo "release: build/ holds earlier layouts; a release starts from an empty one"
   exit 1
 fi
+lock=$(signoff lock 2>&1 | tail -n 1)
+if [ "$lock" != "LOCK PASS" ]; then
+  echo "release: signoff lock says '$lock'; a release needs the locked specification beside the checkout, compared and equal"
+  exit 1
+fi
+mkdir -p "$out"
+echo "release: $lock"
 
-# Rebuild release 1.0, apply the ECO, sign off the slice and the ECO's top,
-# and run the project's checks
+# Build and sign off both levels, and run the project's checks
 (
   failed=""
   step make-signoff make signoff THREADS="$threads"
@@ -45,21 +58,23 @@ fi
 ) &
 make_run=$!
 
-# The slice's release bars, once make signoff has signed the slice off
+# The slice's release bars, once make signoff has signed the slice off, beside
+# the top's sign-off
 (
   failed=""
   while [ ! -f build/signoff/search_slice/report.json ] && kill -0 $make_run 2> /dev/null; do
     sleep 30
   done
-  step release-slice signoff run signoff/search_slice.toml --release -j 4 --out "$out/search_slice"
+  step release-slice signoff run "$slice_config" --release -j 4 --out "$out/search_slice"
   echo "$failed" > "$out/release-slice.failed"
 ) &
 wait $make_run
 
-# The top's release bars, and the hand-off views beside them
+# The top's release bars, with the hand-off views beside them. Two top runs
+# at once is the most that memory allows.
 (
   failed=""
-  step release-top signoff run signoff/mazurka_counter_clear.toml --release -j 8 --out "$out/mazurka_counter_clear"
+  step release-top signoff run "$top_config" --release -j 11 --out "$out/$top_name"
   echo "$failed" > "$out/release-top.failed"
 ) &
 (
@@ -71,7 +86,7 @@ wait $make_run
 wait
 
 # One more draw of the top's DRC windows, alone on the machine so that it ends
-step drc-top signoff run signoff/mazurka_counter_clear.toml --only drc --seed "$drc_seed" -j "$(nproc)" --out "$out/drc_top_seed$drc_seed"
+step drc-top signoff run "$top_config" --only drc --seed "$drc_seed" -j "$(nproc)" --out "$out/drc_top_seed$drc_seed"
 
 failed="$failed $(cat "$out"/*.failed 2> /dev/null | tr '\n' ' ')"
 failed=$(echo $failed)
