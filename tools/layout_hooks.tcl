@@ -1,10 +1,15 @@
 # Layout tool hooks
 
 # Build the clock trees. laypnr's tree builder spends skew on timing unless
-# -max_skew bounds it.
-proc build_clock_tree {max_skew max_slew buffers root_buffer} {
+# -max_skew bounds it. Skew on purpose, where a level allows it, clocks
+# registers apart only where that takes hold cells out.
+proc build_clock_tree {max_skew max_slew buffers root_buffer {intended_skew 0}} {
+  set skew_options {}
+  if {$intended_skew > 0} {
+    set skew_options [list -may_skew $intended_skew]
+  }
   clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -apply_ndr none \
-    -buf_list $buffers -root_buf $root_buffer
+    -buf_list $buffers -root_buf $root_buffer {*}$skew_options
 }
 
 # Keep repairs off crosstalk. With the cures on, global routing of the top

@@ -41,6 +41,13 @@ if {[llength $clock_gates]} {
 }
 puts "synthesis: [llength $clock_gates] clock gates kept"
 
+# Gate the clocks of registers that share an enable, where a release asks for it.
+# The gates' test enable is tied low here and joined to scan_en after the floorplan.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+  puts "synthesis: clock gating with $::env(SYNTH_CLOCK_GATE)"
+}
+
 synthesize -stages $output/stages
 
 # Write the reports and the netlist

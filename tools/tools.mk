@@ -12,6 +12,7 @@ define run_synthesis
 	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" CELL_LIBS="$(SLOW_CELL_LIBS)" \
 	MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" SDC_FILE=constraints/$(1)_func.sdc \
+	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@cp $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/synth.v
