@@ -28,9 +28,13 @@ $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(dir $@)
 	@STAMP_SETTINGS='$(STAMP_SETTINGS)' flow/stamp.sh $@ $(STAMP_$(subst /,_,$(patsubst $(BUILD)/%,%,$*)))
 
+# Settings of a later release, which the builds of earlier ones never read
+export FLOW_RELEASE
+release_settings = $(if $(FLOW_RELEASE),flow/$(1)/release-$(FLOW_RELEASE).tcl)
+
 # Slice: synthesis, then each layout stage reads the database of the one before
 SLICE := $(BUILD)/search_slice
-SLICE_COMMON := flow/setup.tcl tools/layout_hooks.tcl flow/search_slice/settings.tcl
+SLICE_COMMON := flow/setup.tcl tools/layout_hooks.tcl flow/search_slice/settings.tcl $(call release_settings,search_slice)
 
 STAMP_search_slice_synth        = $(RTL_search_slice) constraints/search_slice_func.sdc tools/synth.tcl tools/tools.mk flow/config.mk
 STAMP_search_slice_floorplan    = $(SLICE)/synth.v flow/floorplan.tcl flow/search_slice/floorplan.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
@@ -103,7 +107,8 @@ equiv: $(SLICE)/equiv.ok
 
 # Top level, with the slice's abstract placed four times
 TOP := $(BUILD)/mazurka
-TOP_COMMON := flow/setup.tcl tools/layout_hooks.tcl flow/mazurka/settings.tcl $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib
+TOP_COMMON := flow/setup.tcl tools/layout_hooks.tcl flow/mazurka/settings.tcl $(call release_settings,mazurka) \
+  $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib
 TOP_ROUTE_COMMON := $(TOP_COMMON) $(SLICE)/search_slice_fast.lib
 
 STAMP_mazurka_synth        = $(RTL_mazurka) constraints/mazurka_func.sdc tools/synth.tcl tools/tools.mk flow/config.mk
@@ -172,6 +177,21 @@ top-route: $(TOP)/final.odb $(TOP)/final.gds
 include tools/eco.mk
 include flow/counter_clear.mk
 
+# Release 1.2 synthesizes the patched sources, which are written first
+ifeq ($(FLOW_RELEASE),1.2)
+$(SLICE)/synth.inputs $(TOP)/synth.inputs: $(RELEASE_SRC)/design.json
+endif
+
+# Release 1.2 in a build folder of its own: make r12-TARGET runs TARGET there,
+# and make r12 R12_GOALS="FILES" builds files named inside that folder
+R12 := $(BUILD)/r12
+R12_GOALS ?= slice-route top-route
+.PHONY: r12
+r12: eco-sources
+	@$(MAKE) --no-print-directory BUILD=$(R12) FLOW_RELEASE=1.2 RELEASE_SRC=$(ECO_SRC) $(R12_GOALS)
+r12-%: eco-sources
+	@$(MAKE) --no-print-directory BUILD=$(R12) FLOW_RELEASE=1.2 RELEASE_SRC=$(ECO_SRC) $*
+
 # Bump map for the top's outline, written again only when the outline changes
 bump-map: $(TOP)/floorplan.odb
 	tclsh scripts/bump_map.tcl $(TOP)/floorplan.def 50 flow/mazurka/bumps.txt
@@ -203,16 +223,17 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := search_slice mazurka
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-VIEWS_search_slice := $(SLICE)/final.gds $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib \
-  $(SLICE)/search_slice_typical.lib $(SLICE)/search_slice_fast.lib $(SLICE)/final.v \
-  $(SLICE)/final_slow.spef $(SLICE)/final_typical.spef $(SLICE)/final_fast.spef
-VIEWS_mazurka := $(ECO_TOP)/final.gds $(ECO_TOP)/mazurka.lef $(ECO_TOP)/mazurka_slow.lib \
-  $(ECO_TOP)/mazurka_typical.lib $(ECO_TOP)/mazurka_fast.lib $(ECO_TOP)/final.v \
-  $(ECO_TOP)/final_slow.spef $(ECO_TOP)/final_typical.spef $(ECO_TOP)/final_fast.spef
-# The build folder of each level's views: release 1.1 hands off the slice of
-# release 1.0 and the top after the counter-clear ECO
-HANDOFF_BUILD_search_slice := $(BUILD)
-HANDOFF_BUILD_mazurka      := $(ECO)
+VIEWS_search_slice := $(R12)/search_slice/final.gds $(R12)/search_slice/search_slice.lef \
+  $(R12)/search_slice/search_slice_slow.lib $(R12)/search_slice/search_slice_typical.lib \
+  $(R12)/search_slice/search_slice_fast.lib $(R12)/search_slice/final.v $(R12)/search_slice/final_slow.spef \
+  $(R12)/search_slice/final_typical.spef $(R12)/search_slice/final_fast.spef
+VIEWS_mazurka := $(R12)/mazurka/final.gds $(R12)/mazurka/mazurka.lef $(R12)/mazurka/mazurka_slow.lib \
+  $(R12)/mazurka/mazurka_typical.lib $(R12)/mazurka/mazurka_fast.lib $(R12)/mazurka/final.v \
+  $(R12)/mazurka/final_slow.spef $(R12)/mazurka/final_typical.spef $(R12)/mazurka/final_fast.spef
+# The build folder of each level's views: release 1.2 hands off both levels
+# from its own build folder
+HANDOFF_BUILD_search_slice := $(R12)
+HANDOFF_BUILD_mazurka      := $(R12)
 HANDOFF_SCRIPTS := scripts/handoff_sdc.tcl scripts/final_session.tcl scripts/manifest.py
 
 # The commit that the views are built from, asked of git in the Makefile's
@@ -249,7 +270,8 @@ endef
 handoff-search_slice: $(VIEWS_search_slice) $(foreach mode,$(HANDOFF_MODES),constraints/search_slice_$(mode).sdc) $(HANDOFF_SCRIPTS)
 	$(call handoff_level,search_slice)
 handoff-mazurka: $(VIEWS_mazurka) $(foreach mode,$(HANDOFF_MODES),constraints/mazurka_$(mode).sdc) $(HANDOFF_SCRIPTS) \
-  $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib $(SLICE)/search_slice_typical.lib $(SLICE)/search_slice_fast.lib
+  $(R12)/search_slice/search_slice.lef $(R12)/search_slice/search_slice_slow.lib \
+  $(R12)/search_slice/search_slice_typical.lib $(R12)/search_slice/search_slice_fast.lib
 	$(call handoff_level,mazurka)
 handoff: handoff-search_slice handoff-mazurka
 
@@ -295,20 +317,79 @@ hold-census: $(SLICE)/final.odb $(TOP)/final.odb
 # Drop of each slice placement, from the slice's sign-off run and the top's
 # after the ECO (DROP_TOP=build/signoff/mazurka for release 1.0's top)
 .PHONY: drop
-DROP_TOP ?= $(BUILD)/signoff/mazurka_counter_clear
+DROP_SLICE ?= $(BUILD)/signoff/search_slice
+DROP_TOP   ?= $(BUILD)/signoff/mazurka_counter_clear
 drop:
-	tclsh scripts/placement_drop.tcl $(BUILD)/signoff/search_slice $(DROP_TOP)
+	tclsh scripts/placement_drop.tcl $(DROP_SLICE) $(DROP_TOP)
 
-# Whole sign-off of release 1.1: both levels of release 1.0 rebuilt to GDS
-# and compared with release 1.0's files, the counter-clear ECO on the top,
-# sign-off of the slice and of the top after the ECO, then flat timing, the
-# floorplan checks, the drop of each placement and the project's own checks on
-# the ECO's layout. The slice's sign-off runs beside the top's layout. It goes
-# on past a failure and lists what failed.
+# Whole sign-off of release 1.2: releases 1.0 and 1.1 rebuilt and compared
+# with their recorded files, both levels of release 1.2 built to GDS and
+# signed off, the top's abstract compared with release 1.1's, then flat
+# timing, the floorplan checks, the drop of each placement, the project's own
+# checks on release 1.2's netlists, the hold census and the area and power
+# census against release 1.1's. The slice's sign-off runs beside the top's
+# layout. It goes on past a failure and lists what failed.
 SLICE_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS   ?= 11
-.PHONY: signoff signoff-1.0-top release-1.0-files
+R12_SIGNOFF := $(BUILD)/signoff
+.PHONY: signoff signoff-1.1 signoff-1.0-top release-1.0 release-1.1 release-1.0-files release-1.1-files abstract-1.2
 signoff:
+	@failed=""; \
+	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
+	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
+	  else echo "signoff: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
+	step release-1.1 $(MAKE) --no-print-directory release-1.1; \
+	step slice-layout $(MAKE) --no-print-directory r12 R12_GOALS=slice-route; \
+	mkdir -p $(R12_SIGNOFF); rm -f $(R12_SIGNOFF)/slice.failed; \
+	( step slice-signoff signoff run signoff/search_slice_1.2.toml -j $(SLICE_SIGNOFF_JOBS) --out $(R12_SIGNOFF)/search_slice_1.2 \
+	    || echo slice-signoff > $(R12_SIGNOFF)/slice.failed ) & slice_run=$$!; \
+	step top-layout $(MAKE) --no-print-directory r12 R12_GOALS="top-route $(R12)/mazurka/mazurka.lef"; \
+	step abstract $(MAKE) --no-print-directory abstract-1.2; \
+	wait $$slice_run; if [ -f $(R12_SIGNOFF)/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
+	step top-signoff signoff run signoff/mazurka_1.2.toml -j $(TOP_SIGNOFF_JOBS) --out $(R12_SIGNOFF)/mazurka_1.2; \
+	step flat $(MAKE) --no-print-directory flat FLAT_ROOT=$(R12); \
+	step slice-check $(MAKE) --no-print-directory r12 R12_GOALS=final-check-search_slice; \
+	step top-check $(MAKE) --no-print-directory r12 R12_GOALS=final-check-mazurka; \
+	step drop $(MAKE) --no-print-directory drop DROP_SLICE=$(R12_SIGNOFF)/search_slice_1.2 DROP_TOP=$(R12_SIGNOFF)/mazurka_1.2; \
+	step verify $(MAKE) --no-print-directory r12 R12_GOALS=verify; \
+	step verify-counter-clear $(MAKE) --no-print-directory verify-counter-clear CLEAR_NETLIST=$(R12)/mazurka/final.v; \
+	step hold-census $(MAKE) --no-print-directory r12 R12_GOALS=hold-census; \
+	step census $(MAKE) --no-print-directory census; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# The top of release 1.2 keeps release 1.1's abstract
+abstract-1.2: $(ECO_TOP)/mazurka.lef $(R12)/mazurka/mazurka.lef
+	@sha256sum $^
+	@cmp $^ && echo "abstract: the top's LEF of release 1.2 equals release 1.1's"
+
+# Area, power and hold cells of release 1.2 against release 1.1's census,
+# from the sign-off runs of release 1.2
+CENSUS := $(BUILD)/census
+census:
+	@mkdir -p $(CENSUS)
+	$(PYTHON_EXE) scripts/breakdown.py table --level search_slice \
+	  --instances $(R12_SIGNOFF)/search_slice_1.2/power/instances.tsv --report $(R12_SIGNOFF)/search_slice_1.2/report.json \
+	  --netlist $(R12)/search_slice/final.v --run release-1.2 -o $(CENSUS)/search_slice-release-1.2.json
+	$(PYTHON_EXE) scripts/breakdown.py table --level mazurka_1.2 \
+	  --instances $(R12_SIGNOFF)/mazurka_1.2/power/instances.tsv --report $(R12_SIGNOFF)/mazurka_1.2/report.json \
+	  --partition $(R12_SIGNOFF)/search_slice_1.2/report.json --netlist $(R12)/mazurka/final.v \
+	  --liberty $(R12)/search_slice/search_slice_typical.lib --run release-1.2 -o $(CENSUS)/mazurka-release-1.2.json
+	$(PYTHON_EXE) scripts/breakdown.py compare \
+	  --before runs/census/search_slice-release-1.1.json runs/census/mazurka_counter_clear-release-1.1.json \
+	  --after $(CENSUS)/search_slice-release-1.2.json $(CENSUS)/mazurka-release-1.2.json
+
+# Releases 1.0 and 1.1 rebuilt and compared with their recorded files
+release-1.0: slice-route top-route $(TOP)/mazurka.lef
+	@$(MAKE) --no-print-directory release-1.0-files
+release-1.1: release-1.0 eco-route $(ECO_TOP)/mazurka.lef
+	@$(MAKE) --no-print-directory release-1.1-files
+
+# Whole sign-off of release 1.1: both levels of release 1.0 rebuilt, the
+# counter-clear ECO on the top, sign-off of the slice and of the top after the
+# ECO, then flat timing, the floorplan checks, the drop of each placement and
+# the project's own checks on the ECO's layout
+signoff-1.1:
 	@failed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
 	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
@@ -320,6 +401,7 @@ signoff:
 	step top-layout $(MAKE) --no-print-directory top-route $(TOP)/mazurka.lef; \
 	step release-1.0-files $(MAKE) --no-print-directory release-1.0-files; \
 	step eco-layout $(MAKE) --no-print-directory eco-route $(ECO_TOP)/mazurka.lef; \
+	step release-1.1-files $(MAKE) --no-print-directory release-1.1-files; \
 	wait $$slice_run; if [ -f $(BUILD)/signoff/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
 	step top-signoff signoff run signoff/mazurka_counter_clear.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/mazurka_counter_clear; \
 	step flat $(MAKE) --no-print-directory flat; \
@@ -335,9 +417,11 @@ signoff:
 signoff-1.0-top: $(TOP)/final.odb $(TOP)/final.gds
 	signoff run signoff/mazurka.toml --out $(BUILD)/signoff/mazurka
 
-# The rebuilt netlists and DEF files of release 1.0 against its own
+# The rebuilt netlists and DEF files of releases 1.0 and 1.1 against theirs
 release-1.0-files: $(SLICE)/final.odb $(TOP)/final.odb
 	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.0.sha256
+release-1.1-files: $(ECO_TOP)/final.odb
+	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.1.sha256
 
 # Floorplan and scan targets on a level's final layout
 .PHONY: final-check-search_slice final-check-mazurka final-check-mazurka-eco

@@ -23,6 +23,18 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 # RTL of each level; the top takes the slice as a hardened block
 RTL_LIB            := $(wildcard rtl/lib/*.sv)
-RTL_search_slice   ?= $(RTL_LIB) $(wildcard rtl/slice/*.sv)
-RTL_mazurka        ?= $(RTL_search_slice) $(wildcard rtl/top/*.sv)
+RTL_SLICE_FILES    := $(RTL_LIB) $(wildcard rtl/slice/*.sv)
+RTL_TOP_FILES      := $(RTL_SLICE_FILES) $(wildcard rtl/top/*.sv)
 BLACKBOXES_mazurka := search_slice
+
+# Release 1.2 builds both levels anew from the patched sources of release 1.1
+ifeq ($(FLOW_RELEASE),1.2)
+RELEASE_SRC        ?= $(BUILD)/eco/counter_clear/src
+RTL_search_slice   ?= $(addprefix $(RELEASE_SRC)/,$(RTL_SLICE_FILES))
+RTL_mazurka        ?= $(addprefix $(RELEASE_SRC)/,$(RTL_TOP_FILES))
+# Registers that share an enable get a clock gate in synthesis
+SYNTH_CLOCK_GATE   := ICGx3_ASAP7_75t_R
+else
+RTL_search_slice   ?= $(RTL_SLICE_FILES)
+RTL_mazurka        ?= $(RTL_TOP_FILES)
+endif

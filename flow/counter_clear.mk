@@ -3,8 +3,8 @@
 ECO         := $(BUILD)/eco/counter_clear
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := eco/counter_clear/rtl.patch eco/counter_clear/tb.patch
-ECO_FROZEN  := design.json $(RTL_mazurka) $(wildcard tb/*.sv tb/models/*.sv)
-ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_mazurka))
+ECO_FROZEN  := design.json $(RTL_TOP_FILES) $(wildcard tb/*.sv tb/models/*.sv)
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_TOP_FILES))
 
 # Copy the frozen sources and apply the patches
 STAMP_eco_counter_clear_sources = $(ECO_FROZEN) $(ECO_PATCHES) scripts/eco_design.py
@@ -84,8 +84,9 @@ eco-swept: $(ECO_TOP)/eco.odb
 # Full counters and the exact cycle of a clear, on the patched RTL and on the
 # ECO's final netlist
 .PHONY: verify-counter-clear
-verify-counter-clear: $(ECO_SRC)/design.json $(ECO_TOP)/final.odb
+CLEAR_NETLIST ?= $(ECO_TOP)/final.v
+verify-counter-clear: $(ECO_SRC)/design.json $(CLEAR_NETLIST)
 	SIM="$(SIM_RUN)" THREADS=$(THREADS) VERIFY_OUT=$(BUILD)/verif/clear_rtl \
 	  eco/counter_clear/verify_clear.sh RTL $(ECO_SRC)/design.json
 	SIM="$(SIM_RUN)" THREADS=$(THREADS) VERIFY_OUT=$(BUILD)/verif/clear_netlist \
-	  eco/counter_clear/verify_clear.sh NETLIST $(ECO_TOP)/final.v $(ECO_SRC)/design.json
+	  eco/counter_clear/verify_clear.sh NETLIST $(CLEAR_NETLIST) $(ECO_SRC)/design.json

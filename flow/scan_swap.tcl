@@ -53,6 +53,33 @@ foreach inst [$block getInsts] {
 }
 puts "flow: $swapped flops swapped for scan flops, $kept left plain, $exempt kept off the chains"
 
+# Join the test enable of clock gates that synthesis tied low to scan_en, so
+# that their registers shift, and remove the tie cells left without loads
+set joined 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq "NULL" || $net eq $scan_enable} continue
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+  if {[llength $drivers] != 1 || ![string match TIELO* [[[lindex $drivers 0] getMaster] getName]]} {
+    error "scan swap: the test enable of [$inst getName] is neither scan_en nor tied low"
+  }
+  $pin disconnect
+  $pin connect $scan_enable
+  dict set tie_nets [$net getName] [lindex $drivers 0]
+  incr joined
+}
+dict for {name tie} $tie_nets {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "flow: $joined clock gates' test enables joined to scan_en"
+
 # Count what is left without a scan twin
 set plain 0
 foreach inst [$block getInsts] {

@@ -70,6 +70,8 @@ set place_density    0.6
 # Clock tree and repair, in ps
 set clock_max_skew   25
 set clock_max_slew   60
+set clock_intended_skew 0
+set input_clock_lead 0
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 # The tree spans the whole die, and its mean arrival at SS came out between
@@ -78,6 +80,8 @@ set clock_latency_target    450
 set clock_latency_tolerance 80
 set clock_pad_buffer   BUFx6f_ASAP7_75t_L
 set clock_pad_step     20
+# SRAM clock buffers hang on the leaf's own input net
+set sram_clock_lead  0
 set setup_margin     10
 set hold_margin      5
 set eco_setup_margin 5

@@ -33,6 +33,9 @@ set height [expr {floor($core_height / $strap_pitch) * $strap_pitch}]
 set width_grid [expr {$site_width * 8}]
 set width [expr {($cell_area + $macro_area) / $core_utilization / $height}]
 set width [expr {ceil($width / $width_grid) * $width_grid}]
+if {[info exists core_width]} {
+  set width $core_width
+}
 puts [format "flow: core %.3f x %.3f um, utilization %.3f" $width $height \
   [expr {($cell_area + $macro_area) / ($width * $height)}]]
 

@@ -1,0 +1,11 @@
+# Top level, release 1.2
+
+# Clock tree, in ps. The arrival is what the slices' insertion delay asks of
+# the tree, with no target of its own. The skew bound stays tight, since the
+# top's register to register hold padding doubled at 40 ps.
+set clock_latency_target ""
+set clock_max_skew   15
+
+# Each SRAM clock buffer hangs one level above the leaf, so the SRAM takes its
+# inputs ahead of the registers that launch them
+set sram_clock_lead  1
