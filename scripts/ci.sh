@@ -38,28 +38,31 @@ verification() {
   fi
 }
 
-# Lay out the slice through global placement, then check both levels early
+# Lay out release 1.2's slice through global placement, then check both
+# levels early
 layout() {
-  step slice-flow "$make_command" --no-print-directory BUILD="$build" place
-  step slice-equiv "$make_command" --no-print-directory BUILD="$build" EQUIV_NETLIST="$build/search_slice/global.v" ci-equiv
-  step slice-early signoff run signoff/search_slice.toml --early "$build/search_slice/placed.def" --out "$build/signoff/search_slice-early"
-  step slice-check "$make_command" --no-print-directory BUILD="$build" ci-check
-  step top-synth "$make_command" --no-print-directory BUILD="$build" "$build/mazurka/synth.v"
-  step top-early signoff run signoff/mazurka.toml --early "$build/mazurka/synth.v" --out "$build/signoff/mazurka-early"
+  local r12="$build/r12"
+  step slice-flow "$make_command" --no-print-directory BUILD="$build" r12-place
+  step slice-equiv "$make_command" --no-print-directory BUILD="$build" EQUIV_NETLIST="$r12/search_slice/global.v" r12-ci-equiv
+  step slice-early signoff run signoff/search_slice_1.2.toml --early "$r12/search_slice/placed.def" --out "$build/signoff/search_slice-early"
+  step slice-check "$make_command" --no-print-directory BUILD="$build" r12-ci-check
+  step top-synth "$make_command" --no-print-directory BUILD="$build" r12 R12_GOALS="$r12/mazurka/synth.v"
+  step top-early signoff run signoff/mazurka_1.2.toml --early "$r12/mazurka/synth.v" --out "$build/signoff/mazurka-early"
 }
 
-# The patched sources of release 1.1, which the ECO's configuration names
-counter_clear() {
+# The patched sources of release 1.1, which the configurations of release
+# 1.2's top names
+patched_top() {
   if step eco-sources "$make_command" --no-print-directory eco-sources; then
-    verification mazurka_counter_clear
+    verification mazurka_1.2
   else
-    echo "mazurka_counter_clear-bench mazurka_counter_clear-mutants mazurka_counter_clear-coverage" >> "$failed"
+    echo "mazurka_1.2-bench mazurka_1.2-mutants mazurka_1.2-coverage" >> "$failed"
   fi
 }
 
-verification search_slice &
+verification search_slice_1.2 &
 verification mazurka &
-counter_clear &
+patched_top &
 layout &
 wait
 

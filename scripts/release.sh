@@ -11,8 +11,9 @@ set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
 drc_seed=${2:-4}
-slice_config=signoff/search_slice.toml
-top_config=signoff/mazurka_counter_clear.toml
+slice_config=signoff/search_slice_1.2.toml
+top_config=signoff/mazurka_1.2.toml
+slice_name=$(basename "$slice_config" .toml)
 top_name=$(basename "$top_config" .toml)
 out=build/release
 failed=""
@@ -62,10 +63,10 @@ make_run=$!
 # the top's sign-off
 (
   failed=""
-  while [ ! -f build/signoff/search_slice/report.json ] && kill -0 $make_run 2> /dev/null; do
+  while [ ! -f "build/signoff/$slice_name/report.json" ] && kill -0 $make_run 2> /dev/null; do
     sleep 30
   done
-  step release-slice signoff run "$slice_config" --release -j 4 --out "$out/search_slice"
+  step release-slice signoff run "$slice_config" --release -j 4 --out "$out/$slice_name"
   echo "$failed" > "$out/release-slice.failed"
 ) &
 wait $make_run

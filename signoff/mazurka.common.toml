@@ -23,9 +23,10 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "search_slice"
-lef = "build/search_slice/search_slice.lef"
-gds = "build/search_slice/final.gds"
-lib = { slow = "build/search_slice/search_slice_slow.lib", typical = "build/search_slice/search_slice_typical.lib", fast = "build/search_slice/search_slice_fast.lib" }
+lef = "$slice/search_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/search_slice_slow.lib", typical = "$slice/search_slice_typical.lib", fast = "$slice/search_slice_fast.lib" }
+report = "$slice_report"
 
 [[inserted]]
 hold = { scan_en = 0 }

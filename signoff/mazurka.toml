@@ -3,6 +3,11 @@ include = ["signoff/mazurka.limits.toml", "signoff/mazurka.sources.toml", "signo
 design = "design.json"
 patience = 3
 
+# Build folder of the slice whose views the top places, and its sign-off report
+[vars]
+slice = "build/search_slice"
+slice_report = "build/signoff/search_slice/report.json"
+
 [files]
 synth = "build/mazurka/synth.v"
 def = "build/mazurka/final.def"

@@ -4,6 +4,12 @@ include = ["signoff/mazurka.limits.toml", "signoff/mazurka.sources.toml", "signo
 design = "build/eco/counter_clear/src/design.json"
 patience = 3
 
+
+# Build folder of the slice whose views the top places, and its sign-off report
+[vars]
+slice = "build/search_slice"
+slice_report = "build/signoff/search_slice/report.json"
+
 [files]
 synth = "build/eco/counter_clear/synth.v"
 def = "build/eco/counter_clear/mazurka/final.def"
