@@ -15,7 +15,7 @@ include tools/tools.mk
 include scripts/verify.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all synth place equiv check early picture model top-synth top-place bump-map ci clean FORCE slice-route top-route
+.PHONY: all synth place equiv check early picture model top-synth top-place bump-map pin-places ci clean FORCE slice-route top-route
 all: place
 
 # A stage that fails leaves no database behind
@@ -112,7 +112,8 @@ TOP_COMMON := flow/setup.tcl tools/layout_hooks.tcl flow/mazurka/settings.tcl $(
 TOP_ROUTE_COMMON := $(TOP_COMMON) $(SLICE)/search_slice_fast.lib
 
 STAMP_mazurka_synth        = $(RTL_mazurka) constraints/mazurka_func.sdc tools/synth.tcl tools/tools.mk flow/config.mk
-STAMP_mazurka_floorplan    = $(TOP)/synth.v flow/floorplan.tcl flow/mazurka/floorplan.tcl $(TOP_COMMON) constraints/mazurka_func.sdc
+STAMP_mazurka_floorplan    = $(TOP)/synth.v flow/floorplan.tcl flow/mazurka/floorplan.tcl $(TOP_COMMON) constraints/mazurka_func.sdc \
+  $(if $(FLOW_RELEASE),flow/mazurka/pin_places_1.1.txt)
 STAMP_mazurka_scan_swap    = $(TOP)/floorplan.odb flow/scan_swap.tcl $(TOP_COMMON)
 STAMP_mazurka_power_grid   = $(TOP)/scan_swap.odb flow/power_grid.tcl flow/mazurka/power_grid.tcl flow/mazurka/bumps.txt $(TOP_COMMON)
 STAMP_mazurka_global_place = $(TOP)/power_grid.odb flow/global_place.tcl $(TOP_COMMON) constraints/mazurka_func.sdc
@@ -191,6 +192,11 @@ r12: eco-sources
 	@$(MAKE) --no-print-directory BUILD=$(R12) FLOW_RELEASE=1.2 RELEASE_SRC=$(ECO_SRC) $(R12_GOALS)
 r12-%: eco-sources
 	@$(MAKE) --no-print-directory BUILD=$(R12) FLOW_RELEASE=1.2 RELEASE_SRC=$(ECO_SRC) $*
+
+# Pin places of release 1.1's top, which release 1.2 keeps, written again
+# from release 1.1's abstract
+pin-places: $(ECO_TOP)/mazurka.lef
+	$(PYTHON_EXE) scripts/pin_places.py $< > flow/mazurka/pin_places_1.1.txt
 
 # Bump map for the top's outline, written again only when the outline changes
 bump-map: $(TOP)/floorplan.odb

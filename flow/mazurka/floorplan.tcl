@@ -181,3 +181,22 @@ place_pins -hor_layers M4 -ver_layers M5 {*}$strap_gaps -exclude right:* \
   -exclude top:0-[format %.3f $region_left] -exclude top:[format %.3f $region_right]-[format %.3f $width] \
   -exclude bottom:0-[format %.3f $region_left] -exclude bottom:[format %.3f $region_right]-[format %.3f $width] \
   -exclude left:[format "%.3f-%.3f" $corridor [expr {$height - $corridor}]]
+
+# Move each pin to its place in a released abstract, where a release keeps one
+if {[info exists pin_places]} {
+  set source [open $pin_places]
+  set placed 0
+  foreach line [split [read $source] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign $line name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  close $source
+  set signals [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }]]
+  if {$placed != $signals} {
+    error "floorplan: $pin_places places $placed pins of $signals"
+  }
+  puts "flow: $placed pins placed as in $pin_places"
+}

@@ -9,3 +9,6 @@ set clock_max_skew   15
 # Each SRAM clock buffer hangs one level above the leaf, so the SRAM takes its
 # inputs ahead of the registers that launch them
 set sram_clock_lead  1
+
+# Pins stay where release 1.1's abstract has them
+set pin_places       flow/mazurka/pin_places_1.1.txt
