@@ -6,9 +6,11 @@
 set clock_latency_target ""
 set clock_max_skew   15
 
-# Each SRAM clock buffer hangs one level above the leaf, so the SRAM takes its
-# inputs ahead of the registers that launch them
-set sram_clock_lead  1
+# Each SRAM clock buffer hangs two levels above the leaf, so the SRAM takes
+# its inputs ahead of the registers that launch them. The top's SRAMs sit
+# deeper in a longer tree than the slice's, and one level left 606 of their
+# inputs padded.
+set sram_clock_lead  2
 
 # Pins stay where release 1.1's abstract has them
 set pin_places       flow/mazurka/pin_places_1.1.txt
