@@ -15,7 +15,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+if {$global_route_hold_repair} {
+  repair_hold $hold_margin
+}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt

@@ -14,3 +14,8 @@ set sram_clock_lead  2
 
 # Pins stay where release 1.1's abstract has them
 set pin_places       flow/mazurka/pin_places_1.1.txt
+
+# Hold is repaired after the tree and on the extracted routes, not on the
+# global routes' estimate, which padded some of the top's ends 40 ps past
+# what the extracted layout needs
+set global_route_hold_repair 0

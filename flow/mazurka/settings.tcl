@@ -84,5 +84,6 @@ set clock_pad_step     20
 set sram_clock_lead  0
 set setup_margin     10
 set hold_margin      5
+set global_route_hold_repair 1
 set eco_setup_margin 5
 set eco_hold_margin  5

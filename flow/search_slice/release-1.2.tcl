@@ -19,3 +19,8 @@ set sram_clock_lead  1
 # Registers that capture input ports are clocked this much ahead of their
 # leaf at SS, in ps, where a buffer above the leaf allows it
 set input_clock_lead 30
+
+# Hold is repaired after the tree and on the extracted routes, not on the
+# global routes' estimate, which padded some of the top's ends 40 ps past
+# what the extracted layout needs
+set global_route_hold_repair 0
