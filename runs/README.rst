@@ -514,6 +514,26 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - 0 [#drc]_
      - 138,312
      - ``release-1.1.rst``
+   * - ``recovery-1.2 slice g``
+     - ``search_slice``
+     - final layout of release 1.2's settings
+     - +108.4 [#layoutonly]_
+     - 0 [#tns]_
+     - +10.8 [#layoutonly]_
+     - 0
+     - [#nodrc]_
+     - 19,262
+     - ``recovery-1.2.rst``
+   * - ``recovery-1.2 top g``
+     - ``mazurka``
+     - final layout of release 1.2's settings
+     - +157.9 [#layoutonly]_
+     - 0 [#tns]_
+     - +9.4 [#layoutonly]_
+     - 20
+     - [#nodrc]_
+     - 138,312
+     - ``recovery-1.2.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -533,6 +553,10 @@ that sign-off judged, and the area is that of the die, which the core fills.
    of the ECO stage, which routes the changed nets incrementally and reports
    no overflow.
 .. [#drconly] The run checked DRC alone.
+.. [#layoutonly] The layout's own final report at SS (setup) and FF (hold),
+   not sign-off's.
+.. [#nodrc] No sign-off DRC ran on this layout. The router reported no
+   antenna violation.
 .. [#same] The layouts equal those of commit ``c1c4de5`` by SHA-256, so the
    figures are those of that layout's sign-off runs.
    On the layouts of commit ``bc1145a`` the whole sign-off of run
@@ -774,3 +798,11 @@ Commands
    slice's release bars passed, the third DRC draw of the top passed, and the
    hand-off views and their SDC check passed. The top's release bars were
    stopped before a verdict (record Release 1.1).
+
+``recovery-1.2``
+   ``make r12`` at commits ``758dc7d`` to ``84afd0e`` and in scratch copies
+   of them with one setting changed: 7 layouts of the slice and 7 of the top,
+   with release 1.2's settings and the variants that record Area, power and
+   hold recovery for release 1.2 compares, and sign-off's power check on
+   slices c and g and on top g. The table gives the layouts of release 1.2's
+   settings, slice g and top g.

@@ -4,8 +4,9 @@
 # Usage: scripts/release.sh [THREADS] [DRC_SEED]   (from a clean checkout, with an empty build folder)
 #
 # Start it early in a session. On 15 cores make signoff takes about two and a
-# half hours, the top's release bars about one more and the DRC draw alone
-# about another, so the run ends about five hours after its start.
+# half hours, the top's release bars one and a half, the slice's about one
+# and the DRC draw alone about one, so the run ends about six hours after its
+# start.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -51,28 +52,28 @@ fi
 mkdir -p "$out"
 echo "release: $lock"
 
-# Build and sign off both levels, and run the project's checks
-(
-  failed=""
-  step make-signoff make signoff THREADS="$threads"
-  echo "$failed" > "$out/make.failed"
-) &
-make_run=$!
-
-# The slice's release bars, once make signoff has signed the slice off, beside
-# the top's sign-off
-(
-  failed=""
-  while [ ! -f "build/signoff/$slice_name/report.json" ] && kill -0 $make_run 2> /dev/null; do
-    sleep 30
+# Wait until the machine has memory for a sign-off run. The top's faults and
+# mutants compile their benches side by side at about 4.5 GB each, and a top
+# run beside another sign-off run was once stopped by the kernel for memory.
+wait_for_memory() {
+  local need_gb=$1
+  local available
+  while :; do
+    available=$(awk '/^MemAvailable:/ { print int($2 / 1048576) }' /proc/meminfo)
+    [ "$available" -ge "$need_gb" ] && break
+    echo "release: waiting for ${need_gb} GB of free memory, ${available} GB now"
+    sleep 60
   done
-  step release-slice signoff run "$slice_config" --release -j 4 --out "$out/$slice_name"
-  echo "$failed" > "$out/release-slice.failed"
-) &
-wait $make_run
+  echo "release: ${available} GB of memory free"
+}
 
-# The top's release bars, with the hand-off views beside them. Two top runs
-# at once is the most that memory allows.
+# Build and sign off both levels, and run the project's checks. The slice's
+# sign-off runs beside the top's layout, and the top's sign-off alone.
+wait_for_memory 40
+step make-signoff make signoff THREADS="$threads"
+
+# The top's release bars, alone but for the hand-off views
+wait_for_memory 40
 (
   failed=""
   step release-top signoff run "$top_config" --release -j 11 --out "$out/$top_name"
@@ -80,13 +81,17 @@ wait $make_run
 ) &
 (
   failed=""
-  step handoff make handoff THREADS=4
-  step handoff-check make handoff-check THREADS=4
+  step handoff make handoff THREADS=2
+  step handoff-check make handoff-check THREADS=2
   echo "$failed" > "$out/handoff.failed"
 ) &
 wait
 
-# One more draw of the top's DRC windows, alone on the machine so that it ends
+# The slice's release bars, then one more draw of the top's DRC windows, each
+# alone on the machine so that it ends
+wait_for_memory 40
+step release-slice signoff run "$slice_config" --release -j "$(nproc)" --out "$out/$slice_name"
+wait_for_memory 40
 step drc-top signoff run "$top_config" --only drc --seed "$drc_seed" -j "$(nproc)" --out "$out/drc_top_seed$drc_seed"
 
 failed="$failed $(cat "$out"/*.failed 2> /dev/null | tr '\n' ' ')"
