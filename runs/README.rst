@@ -514,6 +514,16 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - 0 [#drc]_
      - 138,312
      - ``release-1.1.rst``
+   * - ``release-1.1-bars``
+     - ``mazurka``
+     - sign-off with release bars on the ECO's layout, PASS
+     - +123.8
+     - 0 [#tns]_
+     - +6.0
+     - [#ecoflow]_
+     - 0 [#drc]_
+     - 138,312
+     - ``release-1.1.rst``
    * - ``recovery-1.2 slice g``
      - ``search_slice``
      - final layout of release 1.2's settings
@@ -806,3 +816,13 @@ Commands
    hold recovery for release 1.2 compares, and sign-off's power check on
    slices c and g and on top g. The table gives the layouts of release 1.2's
    settings, slice g and top g.
+
+``release-1.1-bars``
+   ``make slice-route top-route release-1.0-files eco-route`` in a clean
+   checkout of ``2518ea8`` beside the locked specification, with an empty
+   build folder (the ECO's DEF and netlist with run ``release-1.1``'s
+   SHA-256), then ``signoff run signoff/mazurka_counter_clear.toml --release
+   -j 11``. The first run failed ``levels``, as no sign-off of the slice had
+   run in that checkout, and a second was stopped by the kernel for memory.
+   After ``signoff run signoff/search_slice.toml`` (PASS) the third, alone,
+   gave SIGNOFF PASS with 32 checks in 4,939 s (record Release 1.1).

@@ -206,18 +206,78 @@ The second draw of release 1.0 (``--seed 2``) was stopped after 15 windows
 and is not counted. The slice's draws are release 1.0's, since the slice did
 not change: about 66 of its 208 windows.
 
+The top's release bars
+----------------------
+
+The top's release bars were applied in run ``release-1.1-bars``, after this
+record's first version had landed. The run used a clean checkout of ``main``
+at ``2518ea8``, whose design, RTL, scripts and configurations are those of
+``6a6de6a``, with the locked specification beside it as in the working
+checkout and an empty build folder. ``make slice-route top-route
+release-1.0-files eco-route`` rebuilt release 1.0 (``search_slice/final.v``,
+``search_slice/final.def``, ``mazurka/final.v`` and ``mazurka/final.def``
+all OK against ``runs/release-1.0.sha256``) and applied the ECO. The ECO's
+final DEF and netlist came out with the SHA-256 of run ``release-1.1``::
+
+  f79dca843604b34ee3ca2b1292051ca76dfa35ded2a2109250df75cb420b049f  eco/counter_clear/mazurka/final.def
+  e7f09604fe79243176346ba9affd8b39904ec6aae97f45f79aacc0131261aa1c  eco/counter_clear/mazurka/final.v
+
+so the bars judged the released layout. Memory was checked before each run
+(45 GB free before the last).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Beside it
+     - Outcome
+   * - ``signoff run signoff/mazurka_counter_clear.toml --release -j 11``
+     - layouts of release 1.2 at 4 to 6 threads
+     - every check passed up to ``drc`` (4,648 s), ``lock`` passed with 2 of
+       2 items, and ``levels`` failed: "search_slice: no run of its own has
+       judged this GDS". The checkout had no sign-off run of the slice, which
+       ``make signoff`` runs first. The run was stopped at 4,704 s, during
+       the faults, since its verdict could no longer pass.
+   * - ``signoff run signoff/search_slice.toml -j 6``
+     - the first run, then layouts
+     - SIGNOFF PASS, 29 checks, 1,819 s
+   * - ``signoff run signoff/mazurka_counter_clear.toml --release -j 11``
+     - a sign-off of the slice and a layout of release 1.2
+     - every check passed through ``drc`` (4,867 s), ``levels`` and ``goals``,
+       then the kernel stopped the run for memory at 5,326 s, while the
+       faults' benches compiled
+   * - ``signoff run signoff/mazurka_counter_clear.toml --release -j 11``
+     - nothing
+     - SIGNOFF PASS, 32 checks (antenna and rebuilt not applicable), in
+       4,939 s from 23:28 UTC
+
+``lock`` was judged in every run of the top and passed with both of its
+items, so the release bars of release 1.1's top are met. The last lines of
+the last run's log::
+
+  PASS  drc          3 of 3 items passed, 4120 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 803 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS mazurka_counter_clear: 32 passed; not applicable: antenna, rebuilt
+
 Open
 ----
 
 * The top's release bars (``signoff run signoff/mazurka_counter_clear.toml
   --release``) were stopped after 30 minutes, before any verdict, and not run
-  again, so release 1.1 has no release-bar verdict for the top. The whole run
-  in ``make signoff`` ran every check that the bars run, and the pending list
-  is empty, but the bars themselves were not applied.
+  again in this run, so run ``release-1.1`` has no release-bar verdict for
+  the top. The whole run in ``make signoff`` ran every check that the bars
+  run, and the pending list is empty, but the bars themselves were not
+  applied. Closed later by run ``release-1.1-bars`` on the same layout, with
+  SIGNOFF PASS (section The top's release bars).
 * The release checkout lay in a folder with no copy of the locked
   specification beside it, so the ``lock`` check of every run in it had
   nothing to compare and gave N/A. ``signoff lock`` in the working checkout
-  of the same files passed.
+  of the same files passed. Closed later by run ``release-1.1-bars``, whose
+  ``lock`` was judged and passed, and ``scripts/release.sh`` now stops unless
+  ``signoff lock`` passes.
 * ``scripts/release.sh`` was not run to its end as committed: its steps were
   rearranged by hand during the run (top of this record).
 * The third DRC draw ran beside the other runs with the lowest priority, not
