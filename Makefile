@@ -457,6 +457,14 @@ routed-picture: $(SLICE)/final.odb $(TOP)/final.odb $(ECO_TOP)/final.odb
 	$(call draw_level,mazurka,$(TOP)/final.def,$(BUILD)/mazurka_routed.png,$(TOP_LEFS),900)
 	$(call draw_level,mazurka,$(ECO_TOP)/final.def,$(BUILD)/mazurka_counter_clear_routed.png,$(TOP_LEFS),900)
 
+# Pictures of release 1.2's routed levels, small enough to commit
+.PHONY: routed-picture-1.2
+R12_TOP_LEFS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(R12)/search_slice/search_slice.lef
+routed-picture-1.2: $(R12)/search_slice/final.odb $(R12)/mazurka/final.odb
+	$(call draw_level,search_slice,$(R12)/search_slice/final.def,$(BUILD)/search_slice_1.2_routed.png,$(SLICE_LEFS),420)
+	$(call draw_level,mazurka,$(R12)/mazurka/final.def,$(BUILD)/mazurka_1.2_routed.png,$(R12_TOP_LEFS),900)
+
 # Protocol models of the cache, outside CI
 model:
 	sh model/murphi/run.sh

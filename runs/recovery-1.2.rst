@@ -268,6 +268,33 @@ standard cells sum to 10.179 mW, against 11.205 mW in release 1.1: flops 4.450
 30.1 mW against 38.0 mW, 20.7% less. The top's clock tree draws more than
 before, since its 15 ps skew bound needs 677 buffers.
 
+Layouts
+-------
+
+.. image:: mazurka-1.2-routed.png
+   :alt: Routed top of run top g
+
+.. image:: search_slice-1.2-routed.png
+   :alt: Routed slice of run slice g
+
+The routed top of run top g and the routed slice of run slice g
+(``make routed-picture-1.2``), the layouts of release 1.2's settings. They
+are not yet the release's.
+
+A whole sign-off
+----------------
+
+``make signoff`` at commit ``84afd0e`` ran in a clean checkout beside the
+locked specification, with an empty build folder, and was stopped after
+about an hour to leave the machine to the top's release bars of release 1.1.
+Its steps up to then passed: releases 1.0 and 1.1 rebuilt with the recorded
+SHA-256 of all six files (1,101 s), the slice and the top of release 1.2 were
+laid out (280 s and 453 s), and the top's LEF equalled release 1.1's (step
+``abstract``). The slice's sign-off had passed 24 checks (every one but
+``gatesim``, ``mutants``, ``drc``, ``levels``, ``goals`` and ``record``) and
+failed none when it was stopped. The top's sign-off, flat timing, the drop,
+``make verify`` and the censuses did not run.
+
 Open
 ----
 
@@ -276,10 +303,15 @@ Open
   of the 1,156 input registers sit behind clock gates, where the lead does
   not reach. The best slice of these runs (slice d, 677) repairs hold on the
   global routes, which the top cannot afford.
+* The slice's starting utilization is 51.8% against the 54% that the
+  floorplan check holds it to, since the outline stays release 1.1's and the
+  netlist is smaller (``signoff/pending``). CI's step ``slice-check`` fails on
+  it.
 * Hold repair also sized some port buffers as delay cells (``HB*``). They keep
   their port buffer's name and are counted as repair buffers, not hold cells.
 * The top's hold cells vary by some 300 between builds of the same settings
   with other slice views (top a and top d).
 * The top's power is summed from the instance table of a check that did not
   finish. The whole sign-off of release 1.2 gives the checked figure.
-* These runs used the layout's own figures. The release run gives sign-off's.
+* These runs used the layout's own figures, and release 1.2 has no whole
+  sign-off yet. The release run gives sign-off's.
