@@ -91,8 +91,35 @@ set height [expr {max($slice_height + 2 * $corridor_least, $length_least / $die_
 set corridor [expr {ceil(($height - $slice_height) / 2 / $row_height) * $row_height}]
 set height [expr {$slice_height + 2 * $corridor}]
 set width [expr {ceil($die_aspect * $height / ($site_width * 8)) * $site_width * 8}]
+# A release that keeps an earlier abstract keeps its outline, whatever the
+# slices' size: the corridors take the height beside the slices, and the top's
+# region the length beside them and the channels
+if {[info exists die_size]} {
+  lassign $die_size width height
+  set corridor [expr {($height - $slice_height) / 2}]
+  if {abs($corridor / $row_height - round($corridor / $row_height)) > 1e-6 || $corridor < $corridor_least} {
+    error [format "floorplan: a %.3f um high die leaves corridors of %.3f um, off the rows or under %.3f um" \
+      $height $corridor $corridor_least]
+  }
+}
 set region [expr {$width - 4 * $slice_width - 2 * $channel_width}]
-puts [format "flow: die %.3f x %.3f um, corridors %.3f um, top region %.3f um wide" $width $height $corridor $region]
+# A release may keep an earlier top region, centred in the die, so that the
+# top's macros, logic and tree stand where they were closed; the slices then
+# leave the die's two ends empty
+set end_margin 0.0
+if {[info exists top_region_width]} {
+  if {$top_region_width > $region} {
+    error [format "floorplan: a top region of %.3f um does not fit beside the slices, which leave %.3f um" \
+      $top_region_width $region]
+  }
+  set end_margin [expr {($region - $top_region_width) / 2}]
+  set region $top_region_width
+}
+if {$region < $region_least} {
+  error [format "floorplan: the top's region is %.3f um wide, under the %.3f um that it needs" $region $region_least]
+}
+puts [format "flow: die %.3f x %.3f um, corridors %.3f um, top region %.3f um wide, %.3f um empty at each end" \
+  $width $height $corridor $region $end_margin]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
   -site asap7sc7p5t
@@ -100,8 +127,8 @@ source $platform/openRoad/make_tracks.tcl
 
 # Place the slices: west pair as drawn, east pair mirrored about the vertical
 # axis, so that the edge with the pins faces the top's region
-set region_left [expr {2 * $slice_width + $channel_width}]
-set slice_x [list 0.0 [expr {$slice_width + $channel_width}] \
+set region_left [expr {$end_margin + 2 * $slice_width + $channel_width}]
+set slice_x [list $end_margin [expr {$end_margin + $slice_width + $channel_width}] \
   [expr {$region_left + $region}] [expr {$region_left + $region + $slice_width + $channel_width}]]
 foreach inst $slices x $slice_x orient {R0 R0 MY MY} {
   set x [expr {round($x / 0.432) * 0.432}]
