@@ -335,9 +335,18 @@ drop:
 # checks on release 1.2's netlists, the hold census and the area and power
 # census against release 1.1's. The slice's sign-off runs beside the top's
 # layout. It goes on past a failure and lists what failed.
+#
+# SIGNOFF_RELEASE=1 makes both sign-off runs release runs (--release: the
+# release bars, with the lock judged and nothing open), so that a release run
+# judges each level once. SIGNOFF_HANDOFF=1 writes the hand-off views and
+# checks them beside the top's sign-off, which spends its first hour or so in
+# drc, before its faults compile their benches.
 SLICE_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS   ?= 11
+SIGNOFF_RELEASE    ?=
+SIGNOFF_HANDOFF    ?=
 R12_SIGNOFF := $(BUILD)/signoff
+R12_SIGNOFF_FLAGS := $(if $(SIGNOFF_RELEASE),--release)
 .PHONY: signoff signoff-1.1 signoff-1.0-top release-1.0 release-1.1 release-1.0-files release-1.1-files abstract-1.2
 signoff:
 	@failed=""; \
@@ -347,12 +356,20 @@ signoff:
 	step release-1.1 $(MAKE) --no-print-directory release-1.1; \
 	step slice-layout $(MAKE) --no-print-directory r12 R12_GOALS=slice-route; \
 	mkdir -p $(R12_SIGNOFF); rm -f $(R12_SIGNOFF)/slice.failed; \
-	( step slice-signoff signoff run signoff/search_slice_1.2.toml -j $(SLICE_SIGNOFF_JOBS) --out $(R12_SIGNOFF)/search_slice_1.2 \
+	( step slice-signoff signoff run signoff/search_slice_1.2.toml $(R12_SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) --out $(R12_SIGNOFF)/search_slice_1.2 \
 	    || echo slice-signoff > $(R12_SIGNOFF)/slice.failed ) & slice_run=$$!; \
 	step top-layout $(MAKE) --no-print-directory r12 R12_GOALS="top-route $(R12)/mazurka/mazurka.lef"; \
 	step abstract $(MAKE) --no-print-directory abstract-1.2; \
 	wait $$slice_run; if [ -f $(R12_SIGNOFF)/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
-	step top-signoff signoff run signoff/mazurka_1.2.toml -j $(TOP_SIGNOFF_JOBS) --out $(R12_SIGNOFF)/mazurka_1.2; \
+	rm -f $(R12_SIGNOFF)/handoff.failed; handoff_run=""; \
+	if [ -n "$(SIGNOFF_HANDOFF)" ]; then \
+	  ( step handoff $(MAKE) --no-print-directory handoff THREADS=2 || echo handoff >> $(R12_SIGNOFF)/handoff.failed; \
+	    step handoff-check $(MAKE) --no-print-directory handoff-check THREADS=2 HANDOFF_JOBS=2 || echo handoff-check >> $(R12_SIGNOFF)/handoff.failed ) & \
+	  handoff_run=$$!; \
+	fi; \
+	step top-signoff signoff run signoff/mazurka_1.2.toml $(R12_SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(R12_SIGNOFF)/mazurka_1.2; \
+	if [ -n "$$handoff_run" ]; then wait $$handoff_run; fi; \
+	if [ -f $(R12_SIGNOFF)/handoff.failed ]; then failed="$$failed $$(cat $(R12_SIGNOFF)/handoff.failed | tr '\n' ' ')"; fi; \
 	step flat $(MAKE) --no-print-directory flat FLAT_ROOT=$(R12); \
 	step slice-check $(MAKE) --no-print-directory r12 R12_GOALS=final-check-search_slice; \
 	step top-check $(MAKE) --no-print-directory r12 R12_GOALS=final-check-mazurka; \

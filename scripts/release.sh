@@ -3,14 +3,14 @@
 #
 # Usage: scripts/release.sh [THREADS] [DRC_SEED]   (from a clean checkout, with an empty build folder)
 #
-# Start it early in a session. On 15 cores make signoff takes about two and a
-# half hours, the top's release bars one and a half, the slice's about one
-# and the DRC draw alone about one, so the run ends about six hours after its
-# start.
+# Start it early in a session. make signoff judges each level once, as a
+# release run; on 15 cores it takes an estimated two and a half hours, and the
+# DRC draw alone about one more (estimates from release 1.1's step times).
 
 set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
+cores=$(nproc)
 drc_seed=${2:-4}
 slice_config=signoff/search_slice_1.2.toml
 top_config=signoff/mazurka_1.2.toml
@@ -67,32 +67,21 @@ wait_for_memory() {
   echo "release: ${available} GB of memory free"
 }
 
-# Build and sign off both levels, and run the project's checks. The slice's
-# sign-off runs beside the top's layout, and the top's sign-off alone.
+# Build and sign off both levels as release runs, with the lock judged, and
+# run the project's checks. The slice's release run goes beside the top's
+# layout, and the top's beside the hand-off views and their check only, which
+# end before its faults compile their benches.
 wait_for_memory 40
-step make-signoff make signoff THREADS="$threads"
+step make-signoff make signoff THREADS="$threads" SIGNOFF_RELEASE=1 SIGNOFF_HANDOFF=1 \
+  SLICE_SIGNOFF_JOBS=$((cores - threads)) TOP_SIGNOFF_JOBS=11
+for run in "$slice_name" "$top_name"; do
+  echo "release: $run | $(python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print("verdict", r["verdict"], "release", r["release"])' \
+    "build/signoff/$run/report.json" 2>&1 | tail -n 1)"
+done
 
-# The top's release bars, alone but for the hand-off views
+# One more draw of the top's DRC windows, alone on the machine
 wait_for_memory 40
-(
-  failed=""
-  step release-top signoff run "$top_config" --release -j 11 --out "$out/$top_name"
-  echo "$failed" > "$out/release-top.failed"
-) &
-(
-  failed=""
-  step handoff make handoff THREADS=2
-  step handoff-check make handoff-check THREADS=2
-  echo "$failed" > "$out/handoff.failed"
-) &
-wait
-
-# The slice's release bars, then one more draw of the top's DRC windows, each
-# alone on the machine so that it ends
-wait_for_memory 40
-step release-slice signoff run "$slice_config" --release -j "$(nproc)" --out "$out/$slice_name"
-wait_for_memory 40
-step drc-top signoff run "$top_config" --only drc --seed "$drc_seed" -j "$(nproc)" --out "$out/drc_top_seed$drc_seed"
+step drc-top signoff run "$top_config" --only drc --seed "$drc_seed" -j "$cores" --out "$out/drc_top_seed$drc_seed"
 
 failed="$failed $(cat "$out"/*.failed 2> /dev/null | tr '\n' ' ')"
 failed=$(echo $failed)
