@@ -544,6 +544,36 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - [#nodrc]_
      - 138,312
      - ``recovery-1.2.rst``
+   * - ``recovery-1.2 slice h``
+     - ``search_slice``
+     - final layout, width from the 54% starting utilization
+     - +129.6 [#layoutonly]_
+     - 0 [#tns]_
+     - +10.1 [#layoutonly]_
+     - 1
+     - [#nodrc]_
+     - 18,511
+     - ``recovery-1.2.rst``
+   * - ``recovery-1.2 top h``
+     - ``mazurka``
+     - final layout, the top's region widened to what slice h leaves
+     - +163.2 [#layoutonly]_
+     - 0 [#tns]_
+     - +8.1 [#layoutonly]_
+     - not kept
+     - [#nodrc]_
+     - 138,312
+     - ``recovery-1.2.rst``
+   * - ``recovery-1.2 top i``
+     - ``mazurka``
+     - final layout, release 1.1's region, empty ends of the slices' band
+     - +169.0 [#layoutonly]_
+     - 0 [#tns]_
+     - +6.6 [#layoutonly]_
+     - 20
+     - [#nodrc]_
+     - 138,312
+     - ``recovery-1.2.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -814,8 +844,10 @@ Commands
    of them with one setting changed: 7 layouts of the slice and 7 of the top,
    with release 1.2's settings and the variants that record Area, power and
    hold recovery for release 1.2 compares, and sign-off's power check on
-   slices c and g and on top g. The table gives the layouts of release 1.2's
-   settings, slice g and top g.
+   slices c and g and on top g. The table gives slice g and top g, and the
+   layouts at commit ``e4cfd4b``'s settings, where the slice takes its width
+   from its starting utilization: slice h with top h and top i. Slice h and
+   top i are release 1.2's settings.
 
 ``release-1.1-bars``
    ``make slice-route top-route release-1.0-files eco-route`` in a clean

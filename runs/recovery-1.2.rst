@@ -268,18 +268,94 @@ standard cells sum to 10.179 mW, against 11.205 mW in release 1.1: flops 4.450
 30.1 mW against 38.0 mW, 20.7% less. The top's clock tree draws more than
 before, since its 15 ps skew bound needs 677 buffers.
 
+The slice's outline at its starting utilization
+-----------------------------------------------
+
+Slice g kept release 1.1's outline, 155.088 x 124.2 um, and started at a
+utilization of 51.8%, since clock gating took cells out of the netlist that
+had sized it. The statement of work asks 54%, and CI's floorplan check
+failed on it. The specification's limits bound the slice's die area from
+above (at most 19,262 um2), so a narrower slice stays within them. Slice h
+takes its width from the starting utilization again, as releases 1.0 and 1.1
+did: 149.040 x 124.2 um, 53.9%. The top keeps release 1.1's die, 831.6 x
+166.32 um, since its abstract must stay the same.
+
+Built at commit ``e4cfd4b``'s settings, 8 threads (``make r12``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Hold cells
+     - Area (um2)
+     - Setup at SS
+     - Hold at FF
+   * - slice h
+     - 149.040 um wide, starting at 53.9%
+     - 805
+     - 5,329.6
+     - +129.6 ps
+     - +10.1 ps
+   * - top h, slice h
+     - release 1.1's die; the top's region takes what the slices leave,
+       215.440 um
+     - 4,079
+     - not measured
+     - +163.2 ps
+     - +8.1 ps
+   * - top i, slice h
+     - release 1.1's die and region, 191.248 um in the middle; 12.096 um
+       empty at each end of the slices' band
+     - 1,142
+     - 6,666.1
+     - +169.0 ps
+     - +6.6 ps
+
+Slice h has 24 more hold cells than slice g (805 against 781), the inputs
+to registers 441 against 417: the inputs stay the class that binds, as
+before.
+
+In top h the wider region spread the top's logic and moved its macros
+apart. Its hold cells rose to 4,079: register to register from 724 to 1,287
+cells, slice outputs to registers from 40 to 336, outputs from 241 to 432,
+and the spread of the capturing registers' clock from -10..+23 to
+-15..+39 ps. Top i keeps release 1.1's region where it was, so that its
+macros, logic and tree stand as they were closed, and leaves the slack at
+the two ends of the slices' band. Its hold cells fell to 1,142: the inputs
+took 1,006, register to register 85, the scan hops 40 and the slice outputs
+11. The mean clock arrival at the registers is 249.5 ps at FF, against
+266.2 in top g. A rebuild of top g's settings in this session gave 2,858
+again, so the fall is this floorplan's, within the spread that record notes
+between builds (some 300 cells).
+
+In top h the top's M6 straps ran across the empty ends of the band to the
+die's edge, where they became supply pin shapes, and the top's LEF differed
+from release 1.1's by 92 M6 rectangles. The power grid stage now builds the
+grid around M6 blockages over those ends and takes them off afterwards, so
+no strap reaches the edge there; top i's LEF equals release 1.1's
+(SHA-256 ``54b48081...``). In releases 1.0 and 1.1 the slices reach the
+die's ends, the blockages are empty, and ``make release-1.1`` still gives
+the recorded SHA-256 of all six files.
+
+The floorplan and scan checks of slice h and top i passed (``make r12
+R12_GOALS="final-check-search_slice final-check-mazurka"``), among them the
+channels between the slices (9.936 and 9.888 um) and the M8 straps beside
+the slices' M6 straps.
+
 Layouts
 -------
 
 .. image:: mazurka-1.2-routed.png
-   :alt: Routed top of run top g
+   :alt: Routed top of run top i
 
 .. image:: search_slice-1.2-routed.png
-   :alt: Routed slice of run slice g
+   :alt: Routed slice of run slice h
 
-The routed top of run top g and the routed slice of run slice g
-(``make routed-picture-1.2``), the layouts of release 1.2's settings. They
-are not yet the release's.
+The routed top of run top i and the routed slice of run slice h
+(``make routed-picture-1.2``), the layouts of release 1.2's settings at
+commit ``e4cfd4b``. The slices' band is empty for 12.096 um at each end of
+the die.
 
 A whole sign-off
 ----------------
@@ -298,15 +374,15 @@ failed none when it was stopped. The top's sign-off, flat timing, the drop,
 Open
 ----
 
-* The slice's hold target is not met: 781 cells against 550
-  (``signoff/pending``). Nearly every input port needs one delay, and 1,027
-  of the 1,156 input registers sit behind clock gates, where the lead does
-  not reach. The best slice of these runs (slice d, 677) repairs hold on the
-  global routes, which the top cannot afford.
-* The slice's starting utilization is 51.8% against the 54% that the
-  floorplan check holds it to, since the outline stays release 1.1's and the
-  netlist is smaller (``signoff/pending``). CI's step ``slice-check`` fails on
-  it.
+* The slice's hold target is not met: 805 cells in slice h, the release's
+  settings, against 550 (``signoff/pending``). Nearly every input port needs
+  one delay, and 1,027 of the 1,156 input registers sit behind clock gates,
+  where the lead does not reach. The best slice of these runs (slice d, 677)
+  repairs hold on the global routes, which the top cannot afford.
+* Top i's 1,142 hold cells come from a floorplan change made for the slice's
+  utilization, not from a change aimed at hold; how much of the fall from
+  2,858 is that floorplan's and how much the spread between builds was not
+  traced.
 * Hold repair also sized some port buffers as delay cells (``HB*``). They keep
   their port buffer's name and are counted as repair buffers, not hold cells.
 * The top's hold cells vary by some 300 between builds of the same settings
