@@ -40,9 +40,16 @@ pins and pin order to release 1.1's routed top with a ``[frozen]`` table.
        ``mazurka_*.sdc``
      - differ: a new layout of the top
    * - every view of ``search_slice``
-     - differ: a new layout of the slice, with the same outline and pins.
-       The slice is inside the top's GDS, netlist and timing views, and a
-       chip does not place it on its own
+     - differ: a new layout of the slice, 149.040 x 124.2 um in place of
+       155.088 x 124.2 um, with the same 402 signal pins on the same edges
+       and layers at new places along them. The slice is inside the top's
+       GDS, netlist and timing views, and a chip does not place it on its
+       own
+
+Inside the top, the slices stand 12.096 um in from the die's west and east
+ends, and the top's region keeps release 1.1's place and width. The band
+ends hold no cells and no signal wires, only the top's M5, M7 and M8
+supply straps that cross them.
 
 Registers that share an enable now have a clock gate, whose test enable is
 ``scan_en``, so scan shift reaches every register as before. A chip that
