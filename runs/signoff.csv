@@ -17,6 +17,24 @@ mazurka,setup_slack_ns,0.125915
 mazurka,synth_cells,34292
 mazurka,timed_endpoints,56048
 mazurka,wire_length_um,694743
+mazurka_1.2,bench_distances_per_cycle,0.853
+mazurka_1.2,bench_merge_cycles,35
+mazurka_1.2,bench_peak_end_ns,3520
+mazurka_1.2,bench_peak_start_ns,2880
+mazurka_1.2,bench_unpadded_distances_per_cycle,0.764
+mazurka_1.2,cell_area_um2,6666.09
+mazurka_1.2,core_area_um2,138312
+mazurka_1.2,die_area_um2,138312
+mazurka_1.2,excepted_endpoints,1660
+mazurka_1.2,exceptions,13
+mazurka_1.2,hold_slack_ns,0.004597
+mazurka_1.2,max_delays_ns,29.5
+mazurka_1.2,period_ns,1.25
+mazurka_1.2,power_mw,186.836
+mazurka_1.2,setup_slack_ns,0.182382
+mazurka_1.2,synth_cells,32219
+mazurka_1.2,timed_endpoints,56942
+mazurka_1.2,wire_length_um,671315
 mazurka_counter_clear,bench_distances_per_cycle,0.853
 mazurka_counter_clear,bench_merge_cycles,35
 mazurka_counter_clear,bench_peak_end_ns,3520
@@ -52,3 +70,20 @@ search_slice,setup_slack_ns,0.105734
 search_slice,synth_cells,30812
 search_slice,timed_endpoints,43948
 search_slice,wire_length_um,240562
+search_slice_1.2,bench_distances_per_cycle,0.853
+search_slice_1.2,bench_merge_cycles,35
+search_slice_1.2,bench_peak_end_ns,3520
+search_slice_1.2,bench_peak_start_ns,2880
+search_slice_1.2,bench_unpadded_distances_per_cycle,0.764
+search_slice_1.2,cell_area_um2,5329.59
+search_slice_1.2,core_area_um2,18510.8
+search_slice_1.2,die_area_um2,18510.8
+search_slice_1.2,excepted_endpoints,0
+search_slice_1.2,exceptions,1
+search_slice_1.2,hold_slack_ns,0.011136
+search_slice_1.2,period_ns,1.25
+search_slice_1.2,power_mw,34.2034
+search_slice_1.2,setup_slack_ns,0.126123
+search_slice_1.2,synth_cells,27188
+search_slice_1.2,timed_endpoints,44837
+search_slice_1.2,wire_length_um,227165
