@@ -574,6 +574,26 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - [#nodrc]_
      - 138,312
      - ``recovery-1.2.rst``
+   * - ``release-1.2``
+     - ``search_slice``
+     - release run, PASS
+     - +126.1
+     - 0 [#tns]_
+     - +11.1
+     - 1
+     - 0 [#drc]_
+     - 18,511
+     - ``release-1.2.rst``
+   * - ``release-1.2``
+     - ``mazurka``
+     - release run, PASS
+     - +182.4
+     - 0 [#tns]_
+     - +4.6
+     - 20
+     - 0 [#drc]_
+     - 138,312
+     - ``release-1.2.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -858,3 +878,11 @@ Commands
    run in that checkout, and a second was stopped by the kernel for memory.
    After ``signoff run signoff/search_slice.toml`` (PASS) the third, alone,
    gave SIGNOFF PASS with 32 checks in 4,939 s (record Release 1.1).
+
+``release-1.2``
+   ``scripts/release.sh 8 12`` at commit ``8a1034f`` in a clean checkout
+   beside the locked specification, with an empty build folder: ``make
+   signoff`` with both sign-off runs as release runs, SIGNOFF PASS at both
+   levels, every step passing but the census's listed slice hold target.
+   The DRC draw was not run. A first try at ``aabf32e`` failed the slice's
+   ``record`` check and was stopped (record Release 1.2).
