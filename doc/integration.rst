@@ -700,7 +700,10 @@ What was not checked
   (run ``release-1.0``). For the block, each whole run draws 286 of its 1,428
   windows, the same ones on the layouts of release 1.0 and 1.1, and the third
   draw of run ``release-1.1`` (``--seed 3``) added 129, so 415 windows (29%)
-  have been checked and 1,013 (71%) have not. Markers of the rules that the
+  have been checked and 1,013 (71%) have not. Release 1.2's top is a new layout, so
+  those draws say nothing of it: on it, the release run's draw and a draw
+  with ``--seed 12`` (run ``release-1.2-draw``) checked 422 windows (29.6%),
+  with 0 markers judged, and 1,006 (70.4%) have not been checked. Markers of the rules that the
   kit's stock blocks also break are not judged, 18,030 in 11 rules in the
   slice and 241,023 in 15 rules in the block (the same runs), and the SRAMs,
   which have no layout, were not checked inside.

@@ -594,6 +594,16 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - 0 [#drc]_
      - 138,312
      - ``release-1.2.rst``
+   * - ``release-1.2-draw``
+     - ``mazurka``
+     - DRC, seed 12, on release 1.2's layout rebuilt
+     - [#drconly]_
+     - [#drconly]_
+     - [#drconly]_
+     - [#drconly]_
+     - 0 [#drc]_
+     - 138,312
+     - ``release-1.2.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -886,3 +896,13 @@ Commands
    levels, every step passing but the census's listed slice hold target.
    The DRC draw was not run. A first try at ``aabf32e`` failed the slice's
    ``record`` check and was stopped (record Release 1.2).
+
+``release-1.2-draw``
+   On a new machine, in a clean checkout of ``8a1034f`` beside the locked
+   specification with an empty build folder: ``make release-1.1`` (six files
+   equal to their recorded SHA-256), ``make r12`` of both levels and ``make
+   abstract-1.2`` (netlists, DEFs and LEF with run ``release-1.2``'s
+   SHA-256), then, alone, ``signoff run signoff/mazurka_1.2.toml --only drc
+   --seed 12 -j 15`` (PASS, 286 windows, 0 markers, 900 s) and the same
+   without a seed (PASS, 930 s), to compare the two draws: 422 distinct
+   windows (record Release 1.2, section The DRC draw, on a new machine).

@@ -59,8 +59,10 @@ Verdicts
        against 550 (``signoff/pending``)
      - 23 s
    * - draw of the top's DRC windows, seed 12, alone
-     - not run (section Open)
-     -
+     - not run in this run; run afterwards on the same commit and the same
+       layout (section The DRC draw, on a new machine): PASS, 286 windows,
+       0 markers judged
+     - 902 s
 
 ``make signoff`` thus passed every step but ``census``, whose one failed
 item is the listed slice hold target. The last lines of the two release
@@ -181,7 +183,59 @@ them where none of release 1.1's kept draws (the whole run of release 1.0's
 layout and the third draw) had a window, so the top's draws cover 440
 distinct places. Release 1.2's layout differs from release 1.1's in every
 window, so the earlier draws say nothing of it: release 1.2 has one draw
-of 286 windows. The slice's run drew its windows with 0 markers judged.
+of 286 windows from the release run and a second of 286 (seed 12) from run
+``release-1.2-draw`` below, which placed 136 where the first had none: 422
+distinct windows of 1,428 (29.6%) have been checked on release 1.2's top,
+all with 0 markers judged. The slice's run drew its windows with 0 markers
+judged.
+
+The DRC draw, on a new machine
+------------------------------
+
+Run ``release-1.2-draw`` made the draw that the release script had not
+reached. The machine of run ``release-1.2`` had been replaced, so nothing of
+its build folder was left. In a new clean checkout of ``8a1034f`` beside the
+locked specification, with an empty build folder, ``scripts/release.sh 8
+12`` was started at 14:14 UTC and printed ``LOCK PASS``. It was stopped two
+minutes later, during ``make signoff``'s rebuild of release 1.1, because
+the whole run would have ended at about the session's landing time; the
+rebuild went on to its end. Then, by hand, in that checkout:
+
+* ``make release-1.1`` (started by ``make signoff``): all six files equal to
+  ``runs/release-1.0.sha256`` and ``runs/release-1.1.sha256``;
+* ``make r12 R12_GOALS="slice-route top-route build/r12/mazurka/mazurka.lef"
+  THREADS=8`` (185 s) and ``make abstract-1.2``: the slice's ``final.def``
+  and ``final.v`` and the top's ``final.def``, ``final.v`` and
+  ``mazurka.lef`` came out with the SHA-256 of run ``release-1.2`` above,
+  and the top's LEF equal to release 1.1's;
+* alone on the machine, ``signoff run signoff/mazurka_1.2.toml --only drc
+  --seed 12 -j 15 --out build/release/drc_top_seed12``;
+* then, alone, the same without ``--seed`` (``--out
+  build/release/drc_top_default``), which draws the release run's windows,
+  so that ``scripts/drc_windows.py`` could compare the two draws; the
+  release run's own folder was on the replaced machine.
+
+::
+
+  PASS  drc          3 of 3 items passed, 900 s
+          note: the deck ran on 286 of the die's 1428 windows; --seed draws others
+          note: 237372 markers lie in 15 rules that stock blocks break too, and are not judged
+  SIGNOFF PARTIAL mazurka_1.2 (not signed off): 1 passed; not run: lock, design, ...
+
+  drc_windows: build/release/drc_top_default/drc: 286 windows, 286 not drawn before
+  drc_windows: build/release/drc_top_seed12/drc: 286 windows, 136 not drawn before
+  drc_windows: 422 distinct windows in all
+
+The seed-12 draw judged 0 markers in 286 windows (``gds/wires`` and
+``gds/cells`` passed too). The draw without a seed judged 0 markers and
+counted 242,647 stock markers, as the release run's ``drc`` did on the same
+layout. ``PARTIAL`` is the verdict of any ``--only`` run. Alone at ``-j
+15``, a draw took 900 s and 930 s, against 4,119 s for the release run's
+``drc`` at ``-j 11`` beside the hand-off views; the script's comment had
+estimated an hour. This draw was not made by the release script in the same
+run as ``make signoff``: it is a separate run on the same commit and a
+rebuilt layout with the same files, as listed above. Its GDS files were not
+compared with run ``release-1.2``'s, whose SHA-256 were not recorded.
 
 First try, stopped
 ------------------
@@ -215,11 +269,13 @@ and then ``--only constrained``, which give the figures of its row.
 Open
 ----
 
-* The draw of the top's DRC windows with a new seed was not run. The release
-  script was stopped at 06:41 UTC, during the top's faults, so that it would
-  not start the draw: alone it takes about an hour, which would have ended
-  after the session's landing time. ``make signoff`` ran on to its end. The
-  release run is therefore not complete as the script runs it.
+* The release script did not run the draw of the top's DRC windows itself.
+  It was stopped at 06:41 UTC, during the top's faults, so that it would
+  not start the draw, which then looked like an hour's work and would have
+  ended after the session's landing time. ``make signoff`` ran on to its
+  end. The draw was run later, alone, on the same commit and the same
+  layout rebuilt on a new machine (section The DRC draw, on a new machine),
+  not as one run of the script.
 * The slice's hold target is missed: 805 cells against 550
   (``signoff/pending``, run record Area, power and hold recovery for
   release 1.2).

@@ -4,8 +4,9 @@
 # Usage: scripts/release.sh [THREADS] [DRC_SEED]   (from a clean checkout, with an empty build folder)
 #
 # Start it early in a session. make signoff judges each level once, as a
-# release run; on 15 cores it takes an estimated two and a half hours, and the
-# DRC draw alone about one more (estimates from release 1.1's step times).
+# release run; on 15 cores it takes about two hours and ten minutes (run
+# release-1.2), and the DRC draw alone about 15 minutes at -j 15 (run
+# release-1.2-draw: 900 s).
 
 set -u
 cd "$(dirname "$0")/.."
