@@ -140,6 +140,63 @@ signoff``. Before is run ``release-1.1`` and its census.
      - 831.6 x 166.32
      - 831.6 x 166.32
 
+Hold cells per class, from ``make r12 R12_GOALS=hold-census`` on the
+layouts rebuilt in run ``release-1.2-draw`` (equal DEFs and netlists; 47 s),
+against the census of release 1.0's layouts in run record Hold cells and
+scan enable. Release 1.1's slice is release 1.0's; release 1.1's top is
+release 1.0's after the ECO, which removed 14 hold cells and added none,
+and it has no census of its own by class. Shift mode gives the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (hold cells on each end's worst path, FF, ``func``)
+     - Slice 1.1
+     - Slice 1.2
+     - Top 1.0
+     - Top 1.2
+   * - inputs to registers and clock gates
+     - 528
+     - 539
+     - 3,041
+     - 1,003
+   * - register to SRAM input
+     - 216
+     - 36
+     - 1,272
+     - 0
+   * - register to register D
+     - 261
+     - 149
+     - 1,253
+     - 85
+   * - scan hops (SI, from inputs and registers)
+     - 94
+     - 81
+     - 303
+     - 43
+   * - slice outputs to registers
+     -
+     -
+     - 159
+     - 11
+   * - registers to outputs and clock gates
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total
+     - 1,099
+     - 805
+     - 6,028 (6,046 in the netlist; 6,032 after release 1.1's ECO)
+     - 1,142
+
+The SRAM inputs' class fell to 36 and 0 with the SRAMs clocked one level
+(two in the top) above their leaf, and register to register with the
+skew bound and the unpadded root. The slice's inputs did not fall (539
+against 528): 1,078 of its 1,162 input ends are padded, and each keeps
+about one delay, which is the listed miss of the slice's target.
+
 The whole design (top and four slices): standard-cell area 30,227.7 to
 27,984.4 um2 (-7.4%), standard-cell power 38.009 to 29.838 mW (-21.5%),
 SRAM power 157.04 to 157.00 mW (estimates), hold cells 10,428 to 4,362.
