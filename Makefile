@@ -36,21 +36,21 @@ release_settings = $(if $(FLOW_RELEASE),flow/$(1)/release-$(FLOW_RELEASE).tcl)
 SLICE := $(BUILD)/search_slice
 SLICE_COMMON := flow/setup.tcl tools/layout_hooks.tcl flow/search_slice/settings.tcl $(call release_settings,search_slice)
 
-STAMP_search_slice_synth        = $(RTL_search_slice) constraints/search_slice_func.sdc tools/synth.tcl tools/tools.mk flow/config.mk
-STAMP_search_slice_floorplan    = $(SLICE)/synth.v flow/floorplan.tcl flow/search_slice/floorplan.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_synth        = $(RTL_search_slice) $(FUNC_SDC_search_slice) tools/synth.tcl tools/tools.mk flow/config.mk
+STAMP_search_slice_floorplan    = $(SLICE)/synth.v flow/floorplan.tcl flow/search_slice/floorplan.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
 STAMP_search_slice_scan_swap    = $(SLICE)/floorplan.odb flow/scan_swap.tcl $(SLICE_COMMON)
 STAMP_search_slice_power_grid   = $(SLICE)/scan_swap.odb flow/power_grid.tcl flow/search_slice/power_grid.tcl $(SLICE_COMMON)
-STAMP_search_slice_global_place = $(SLICE)/power_grid.odb flow/global_place.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_global_place = $(SLICE)/power_grid.odb flow/global_place.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
 STAMP_search_slice_scan_stitch  = $(SLICE)/global_place.odb flow/scan_stitch.tcl $(SLICE_COMMON)
-STAMP_search_slice_detail_place = $(SLICE)/scan_stitch.odb flow/detail_place.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
-STAMP_search_slice_report       = $(SLICE)/detail_place.odb flow/report.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
-STAMP_search_slice_clock_tree   = $(SLICE)/detail_place.odb flow/clock_tree.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
-STAMP_search_slice_global_route = $(SLICE)/clock_tree.odb flow/global_route.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
-STAMP_search_slice_detail_route = $(SLICE)/global_route.odb flow/detail_route.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
-STAMP_search_slice_eco          = $(SLICE)/detail_route.odb flow/eco.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
-STAMP_search_slice_final        = $(SLICE)/eco.odb flow/final.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_detail_place = $(SLICE)/scan_stitch.odb flow/detail_place.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
+STAMP_search_slice_report       = $(SLICE)/detail_place.odb flow/report.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
+STAMP_search_slice_clock_tree   = $(SLICE)/detail_place.odb flow/clock_tree.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
+STAMP_search_slice_global_route = $(SLICE)/clock_tree.odb flow/global_route.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
+STAMP_search_slice_detail_route = $(SLICE)/global_route.odb flow/detail_route.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
+STAMP_search_slice_eco          = $(SLICE)/detail_route.odb flow/eco.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
+STAMP_search_slice_final        = $(SLICE)/eco.odb flow/final.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
 STAMP_search_slice_gds          = $(SLICE)/final.odb flow/gds.tcl $(SLICE_COMMON)
-STAMP_search_slice_abstract     = $(SLICE)/final.odb flow/abstract.tcl $(SLICE_COMMON) constraints/search_slice_func.sdc
+STAMP_search_slice_abstract     = $(SLICE)/final.odb flow/abstract.tcl $(SLICE_COMMON) $(FUNC_SDC_search_slice)
 
 $(SLICE)/floorplan.inputs: $(SLICE)/synth.v
 $(SLICE)/scan_swap.inputs: $(SLICE)/floorplan.odb
@@ -111,22 +111,22 @@ TOP_COMMON := flow/setup.tcl tools/layout_hooks.tcl flow/mazurka/settings.tcl $(
   $(SLICE)/search_slice.lef $(SLICE)/search_slice_slow.lib
 TOP_ROUTE_COMMON := $(TOP_COMMON) $(SLICE)/search_slice_fast.lib
 
-STAMP_mazurka_synth        = $(RTL_mazurka) constraints/mazurka_func.sdc tools/synth.tcl tools/tools.mk flow/config.mk
-STAMP_mazurka_floorplan    = $(TOP)/synth.v flow/floorplan.tcl flow/mazurka/floorplan.tcl $(TOP_COMMON) constraints/mazurka_func.sdc \
+STAMP_mazurka_synth        = $(RTL_mazurka) $(FUNC_SDC_mazurka) tools/synth.tcl tools/tools.mk flow/config.mk
+STAMP_mazurka_floorplan    = $(TOP)/synth.v flow/floorplan.tcl flow/mazurka/floorplan.tcl $(TOP_COMMON) $(FUNC_SDC_mazurka) \
   $(if $(FLOW_RELEASE),flow/mazurka/pin_places_1.1.txt)
 STAMP_mazurka_scan_swap    = $(TOP)/floorplan.odb flow/scan_swap.tcl $(TOP_COMMON)
 STAMP_mazurka_power_grid   = $(TOP)/scan_swap.odb flow/power_grid.tcl flow/mazurka/power_grid.tcl flow/mazurka/bumps.txt $(TOP_COMMON)
-STAMP_mazurka_global_place = $(TOP)/power_grid.odb flow/global_place.tcl $(TOP_COMMON) constraints/mazurka_func.sdc
+STAMP_mazurka_global_place = $(TOP)/power_grid.odb flow/global_place.tcl $(TOP_COMMON) $(FUNC_SDC_mazurka)
 STAMP_mazurka_scan_stitch  = $(TOP)/global_place.odb flow/scan_stitch.tcl $(TOP_COMMON)
-STAMP_mazurka_detail_place = $(TOP)/scan_stitch.odb flow/detail_place.tcl $(TOP_COMMON) constraints/mazurka_func.sdc
-STAMP_mazurka_report       = $(TOP)/detail_place.odb flow/report.tcl $(TOP_COMMON) constraints/mazurka_func.sdc
-STAMP_mazurka_clock_tree   = $(TOP)/detail_place.odb flow/clock_tree.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
-STAMP_mazurka_global_route = $(TOP)/clock_tree.odb flow/global_route.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
-STAMP_mazurka_detail_route = $(TOP)/global_route.odb flow/detail_route.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
-STAMP_mazurka_eco          = $(TOP)/detail_route.odb flow/eco.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
-STAMP_mazurka_final        = $(TOP)/eco.odb flow/final.tcl $(TOP_ROUTE_COMMON) constraints/mazurka_func.sdc
+STAMP_mazurka_detail_place = $(TOP)/scan_stitch.odb flow/detail_place.tcl $(TOP_COMMON) $(FUNC_SDC_mazurka)
+STAMP_mazurka_report       = $(TOP)/detail_place.odb flow/report.tcl $(TOP_COMMON) $(FUNC_SDC_mazurka)
+STAMP_mazurka_clock_tree   = $(TOP)/detail_place.odb flow/clock_tree.tcl $(TOP_ROUTE_COMMON) $(FUNC_SDC_mazurka)
+STAMP_mazurka_global_route = $(TOP)/clock_tree.odb flow/global_route.tcl $(TOP_ROUTE_COMMON) $(FUNC_SDC_mazurka)
+STAMP_mazurka_detail_route = $(TOP)/global_route.odb flow/detail_route.tcl $(TOP_ROUTE_COMMON) $(FUNC_SDC_mazurka)
+STAMP_mazurka_eco          = $(TOP)/detail_route.odb flow/eco.tcl $(TOP_ROUTE_COMMON) $(FUNC_SDC_mazurka)
+STAMP_mazurka_final        = $(TOP)/eco.odb flow/final.tcl $(TOP_ROUTE_COMMON) $(FUNC_SDC_mazurka)
 STAMP_mazurka_gds          = $(TOP)/final.odb flow/gds.tcl $(TOP_COMMON)
-STAMP_mazurka_abstract     = $(TOP)/final.odb flow/abstract.tcl $(TOP_ROUTE_COMMON) $(SLICE)/search_slice_typical.lib constraints/mazurka_func.sdc
+STAMP_mazurka_abstract     = $(TOP)/final.odb flow/abstract.tcl $(TOP_ROUTE_COMMON) $(SLICE)/search_slice_typical.lib $(FUNC_SDC_mazurka)
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(SLICE)/search_slice.lef
 $(TOP)/scan_swap.inputs: $(TOP)/floorplan.odb
@@ -178,8 +178,8 @@ top-route: $(TOP)/final.odb $(TOP)/final.gds
 include tools/eco.mk
 include flow/counter_clear.mk
 
-# Release 1.2 synthesizes the patched sources, which are written first
-ifeq ($(FLOW_RELEASE),1.2)
+# Releases 1.2 and 1.3 synthesize the patched sources, which are written first
+ifneq ($(filter 1.2 1.3,$(FLOW_RELEASE)),)
 $(SLICE)/synth.inputs $(TOP)/synth.inputs: $(RELEASE_SRC)/design.json
 endif
 
@@ -192,6 +192,17 @@ r12: eco-sources
 	@$(MAKE) --no-print-directory BUILD=$(R12) FLOW_RELEASE=1.2 RELEASE_SRC=$(ECO_SRC) $(R12_GOALS)
 r12-%: eco-sources
 	@$(MAKE) --no-print-directory BUILD=$(R12) FLOW_RELEASE=1.2 RELEASE_SRC=$(ECO_SRC) $*
+
+# Release 1.3, the 900 MHz speed grade, in a build folder of its own: make
+# r13-TARGET runs TARGET there, and make r13 R13_GOALS="FILES" builds files
+# named inside that folder
+R13 := $(BUILD)/r13
+R13_GOALS ?= slice-route top-route
+.PHONY: r13
+r13: eco-sources
+	@$(MAKE) --no-print-directory BUILD=$(R13) FLOW_RELEASE=1.3 RELEASE_SRC=$(ECO_SRC) $(R13_GOALS)
+r13-%: eco-sources
+	@$(MAKE) --no-print-directory BUILD=$(R13) FLOW_RELEASE=1.3 RELEASE_SRC=$(ECO_SRC) $*
 
 # Pin places of release 1.1's top, which release 1.2 keeps, written again
 # from release 1.1's abstract
@@ -441,6 +452,14 @@ signoff-1.0-top: $(TOP)/final.odb $(TOP)/final.gds
 	signoff run signoff/mazurka.toml --out $(BUILD)/signoff/mazurka
 
 # The rebuilt netlists and DEF files of releases 1.0 and 1.1 against theirs
+# Release 1.2 rebuilt in its own folder and compared with its recorded files
+.PHONY: release-1.2 release-1.2-files
+release-1.2:
+	@$(MAKE) --no-print-directory r12 R12_GOALS="slice-route top-route $(R12)/mazurka/mazurka.lef"
+	@$(MAKE) --no-print-directory release-1.2-files
+release-1.2-files:
+	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.2.sha256
+
 release-1.0-files: $(SLICE)/final.odb $(TOP)/final.odb
 	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.0.sha256
 release-1.1-files: $(ECO_TOP)/final.odb
