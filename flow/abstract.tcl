@@ -114,7 +114,7 @@ if {$corner eq "SS"} {
 
 # Time the block without input drivers and derates, which the level above
 # applies itself. A driver left in would be counted into every arc.
-set source [open constraints/${level}_func.sdc]
+set source [open $func_sdc]
 set view_sdc [open $build/abstract/view_$view.sdc w]
 foreach line [split [read $source] \n] {
   if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {

@@ -27,8 +27,9 @@ RTL_SLICE_FILES    := $(RTL_LIB) $(wildcard rtl/slice/*.sv)
 RTL_TOP_FILES      := $(RTL_SLICE_FILES) $(wildcard rtl/top/*.sv)
 BLACKBOXES_mazurka := search_slice
 
-# Release 1.2 builds both levels anew from the patched sources of release 1.1
-ifeq ($(FLOW_RELEASE),1.2)
+# Releases 1.2 and 1.3 build both levels anew from the patched sources of
+# release 1.1
+ifneq ($(filter 1.2 1.3,$(FLOW_RELEASE)),)
 RELEASE_SRC        ?= $(BUILD)/eco/counter_clear/src
 RTL_search_slice   ?= $(addprefix $(RELEASE_SRC)/,$(RTL_SLICE_FILES))
 RTL_mazurka        ?= $(addprefix $(RELEASE_SRC)/,$(RTL_TOP_FILES))
@@ -38,3 +39,10 @@ else
 RTL_search_slice   ?= $(RTL_SLICE_FILES)
 RTL_mazurka        ?= $(RTL_TOP_FILES)
 endif
+
+# Release 1.3 is the 900 MHz speed grade, with functional constraints of its own
+ifeq ($(FLOW_RELEASE),1.3)
+SDC_GRADE := 900
+endif
+FUNC_SDC_search_slice := constraints/search_slice$(if $(SDC_GRADE),_$(SDC_GRADE))_func.sdc
+FUNC_SDC_mazurka      := constraints/mazurka$(if $(SDC_GRADE),_$(SDC_GRADE))_func.sdc

@@ -7,14 +7,16 @@ ECO_FROZEN  := design.json $(RTL_TOP_FILES) $(wildcard tb/*.sv tb/models/*.sv)
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_TOP_FILES))
 
 # Copy the frozen sources and apply the patches
-STAMP_eco_counter_clear_sources = $(ECO_FROZEN) $(ECO_PATCHES) scripts/eco_design.py
+STAMP_eco_counter_clear_sources = $(ECO_FROZEN) $(ECO_PATCHES) scripts/eco_design.py flow/counter_clear.mk
 $(ECO_SRC)/design.json: $(ECO)/sources.inputs
 	@rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)
 	@tar cf - $(ECO_FROZEN) | tar xf - -C $(ECO_SRC)
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@$(PYTHON_EXE) scripts/eco_design.py design.json $(ECO_SRC) --period-ns 1.111 --sdc constraints/mazurka_900_func.sdc \
+	  > $(ECO_SRC)/design_900.json
 	@$(PYTHON_EXE) scripts/eco_design.py design.json $(ECO_SRC) > $@
 	@echo "eco: patched sources in $(ECO_SRC)"
-$(ECO_RTL): $(ECO_SRC)/design.json ;
+$(ECO_RTL) $(ECO_SRC)/design_900.json: $(ECO_SRC)/design.json ;
 .PHONY: eco-sources eco-synth eco-cones eco-route
 eco-sources: $(ECO_SRC)/design.json
 

@@ -5,7 +5,7 @@ source flow/setup.tcl
 # Read the netlist
 read_verilog $build/synth.v
 link_design $level
-read_sdc constraints/${level}_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 
 # Lay out the level

@@ -3,6 +3,7 @@
 set level    $::env(FLOW_LEVEL)
 set build    $::env(FLOW_BUILD)/$level
 set platform $::env(PLATFORM_DIR)
+set func_sdc $::env(FLOW_FUNC_SDC)
 
 set_thread_count $::env(FLOW_THREADS)
 source $::env(FLOW_HOOKS)
@@ -71,7 +72,7 @@ proc open_stage {stage} {
 # session, and functional mode stays the mode of commands.
 proc read_modes {} {
   global level
-  read_sdc -mode func constraints/${level}_func.sdc
+  read_sdc -mode func $::func_sdc
   read_sdc -mode shift constraints/${level}_shift.sdc
   if {![info exists ::shift_scenes]} {
     foreach kit_corner $::corners {
