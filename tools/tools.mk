@@ -11,7 +11,7 @@ define run_synthesis
 	@DESIGN=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth THREADS=$(THREADS) \
 	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" CELL_LIBS="$(SLOW_CELL_LIBS)" \
 	MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" SDC_FILE=constraints/$(1)_func.sdc \
+	RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" SDC_FILE=$(FUNC_SDC_$(1)) \
 	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
@@ -23,6 +23,7 @@ endef
 define run_layout
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_HOOKS=tools/layout_hooks.tcl FLOW_THREADS=$(THREADS) FLOW_CORNER=$(or $(3),SS) \
+	FLOW_FUNC_SDC=$(FUNC_SDC_$(1)) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log \
 	  flow/$(2).tcl > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
