@@ -3,7 +3,7 @@
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mazurka_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,12 +1,15 @@
 # Mazurka-GSS top level, release 1.2: sign-off configuration
-include = ["signoff/mazurka.limits.toml", "signoff/mazurka.sources.toml", "signoff/mazurka.common.toml"]
+include = ["signoff/mazurka.limits.toml", "signoff/mazurka.sources.toml", "signoff/mazurka.common.toml",
+  "signoff/mazurka_counter_clear.faults.toml"]
 design = "build/eco/counter_clear/src/design.json"
 patience = 3
 
-# Build folder of the slice whose views the top places, and its sign-off report
+# Build folder of the slice whose views the top places, its sign-off report,
+# and the functional constraints of the grade
 [vars]
 slice = "build/r12/search_slice"
 slice_report = "build/signoff/search_slice_1.2/report.json"
+func_sdc = "constraints/mazurka_func.sdc"
 
 [files]
 synth = "build/r12/mazurka/synth.v"
@@ -24,44 +27,3 @@ reason = "release 1.2 replaces release 1.1 in the chip with nothing around it ch
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.0625
-
-# Mutants of the counter clear, each a patch of the patched copy of mz_regs.
-# The last two change only the count of the cycle in which a clear is taken,
-# which the ports leave free, so the directed bench judges them.
-[[fault]]
-patch = "eco/counter_clear/faults/clear_lost_hits.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/counter_clear/faults/clear_swapped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/counter_clear/faults/clear_also_distances.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/counter_clear/faults/clear_at_merge_max.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/counter_clear/faults/count_wins_distances.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/counter_clear/faults/count_wins_merges.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/counter_clear/faults/clear_needs_data.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/counter_clear/faults/count_kept_distances.patch"
-command = "eco/counter_clear/verify_clear.sh RTL build/eco/counter_clear/src/design.json"
-says = "with a count 0 edges from the take"
-
-[[fault]]
-patch = "eco/counter_clear/faults/count_coincident_merges.patch"
-command = "eco/counter_clear/verify_clear.sh RTL build/eco/counter_clear/src/design.json"
-says = "with a count 0 edges from the take"
