@@ -29,7 +29,7 @@ set_load 4 [all_outputs]
 # last from the corridors.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set line_inputs [get_ports line_*]
+set line_inputs [get_ports line_* -filter "direction == input"]
 set return_inputs [get_ports ret_* -filter "direction == input"]
 set other_inputs [get_ports {cmd_* ids_* res_* bist_* rst_n scan_*} -filter "direction == input"]
 set_input_delay {*}$outside -max 700 $line_inputs
