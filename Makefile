@@ -317,6 +317,29 @@ flat: $(SLICE)/final.odb $(FLAT_ROOT)/mazurka/final.odb
 	done; \
 	if [ $$failed -ne 0 ]; then echo "flat: failed"; exit 1; fi
 
+# Timing of a build's final layouts at the 900 MHz grade's clock, by class
+# of path: setup at SS and hold at FF of each level and flat, side by side,
+# then each slice pin's share of the top and of the slice, seen flat
+CLASSES_ROOT ?= $(R13)
+CLASSES_OUT  ?= $(BUILD)/classes
+CLASSES_RUNS := search_slice-SS-max search_slice-FF-min mazurka-SS-max mazurka-FF-min flat-SS-max flat-FF-min
+.PHONY: classes
+classes:
+	@mkdir -p $(CLASSES_OUT); failed=0; \
+	for run in $(CLASSES_RUNS); do \
+	  level=$${run%%-*}; rest=$${run#*-}; \
+	  sdc=constraints/mazurka_900_func.sdc; [ $$level = search_slice ] && sdc=constraints/search_slice_900_func.sdc; \
+	  near=150; [ $${rest#*-} = min ] && near=25; \
+	  TC_LEVEL=$$level TC_BUILD=$(CLASSES_ROOT) TC_CORNER=$${rest%-*} TC_DELAY=$${rest#*-} TC_SDC=$$sdc TC_NEAR=$$near \
+	    $(LAYOUT_TOOL) -exit -no_splash -threads 2 scripts/timing_classes.tcl > $(CLASSES_OUT)/$$run.log 2>&1 & \
+	done; wait; \
+	BOUNDARY_BUILD=$(CLASSES_ROOT) BOUNDARY_CORNER=SS BOUNDARY_SDC=constraints/mazurka_900_func.sdc \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/boundary_budgets.tcl > $(CLASSES_OUT)/boundary-SS.log 2>&1; \
+	for run in $(CLASSES_RUNS) boundary-SS; do \
+	  grep -qE '^(classes|boundary): (.* wns |out )' $(CLASSES_OUT)/$$run.log || { echo "classes: $$run gave no result, see $(CLASSES_OUT)/$$run.log"; failed=1; }; \
+	  grep -E '^(classes|boundary):' $(CLASSES_OUT)/$$run.log; \
+	done; exit $$failed
+
 # Hold cells of each level by the class of path that they pad, in both modes
 # at the fast corner, which sets hold
 .PHONY: hold-census
