@@ -255,3 +255,59 @@ followed the rules.
        specification, section Register port).
      - Bench runs ``errors`` (run enable off in traffic) and ``bist`` (a start
        refused with run enable on, and a command held during the run)
+
+Review of the 900 MHz grade
+---------------------------
+
+The plan's review of the 900 MHz speed grade (release 1.3) found four cases,
+each read from release 1.2's constraints and timing. The fix column gives
+what release 1.3 does, and the last column the check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The slice's port budgets gave the top 0.8 ns on either side of a slice
+       pin. At 1.111 ns that leaves the slice's port paths 0.271 ns, a cut of
+       34%, where internal paths lose 11%. Release 1.2's slice missed setup by
+       14.5 ps on the cache line stream's inputs with those budgets, while
+       flat timing of the same layouts passed with +4.5 ps.
+     - High
+     - The split was derived again at 1.111 ns from the top's share of each
+       path through a slice pin, measured flat on release 1.2's layouts: 0.70
+       ns for the cache line stream, 0.79 ns for the returned distances, 0.74
+       ns for the other inputs and 0.72 ns for every output. Over release 1.2's
+       delays, each leaves the top at least 44 ps and the slice at least 67
+       ps (run record Timing of release 1.2 at 900 MHz).
+     - Flat timing at SS and FF in ``make signoff``, and ``make classes``
+   * - G2
+     - Skew on purpose spends the top's hold margin, which was +4.6 ps at FF in
+       release 1.2. A 40 ps skew bound cost the top 28 ps of setup against a
+       15 ps bound.
+     - Medium
+     - Skew on purpose is used only at named endpoints, each with hold at FF
+       timed again, and SLVT is tried at the top before skew.
+     - Hold at FF of each level and flat, in sign-off and ``make flat``
+   * - G3
+     - Flat timing at SS and FF was a check of ``make signoff`` but not a
+       target of the grade, and crosstalk is not analysed, so a thin flat
+       margin could hide a miss.
+     - Medium
+     - Flat setup and hold at SS and FF are targets of release 1.3. Crosstalk
+       stays not analysed, and the README states the grade's margins beside
+       that item.
+     - ``make flat`` in ``make signoff``
+   * - G4
+     - The crossing bounds between ``csr_clk`` and ``clk`` and the bound on
+       ``csr_rst_n`` were written as one period of 1.25 ns.
+     - Low
+     - The grade's constraints bound each crossing to one core period of
+       1.111 ns, and ``csr_rst_n`` to its 5 ns input budget and one core
+       period (6.111 ns), each with its written reason.
+     - Sign-off's ``sdc`` and ``constrained`` checks of ``mazurka_900``
