@@ -44,5 +44,6 @@ endif
 ifeq ($(FLOW_RELEASE),1.3)
 SDC_GRADE := 900
 endif
+export SDC_GRADE
 FUNC_SDC_search_slice := constraints/search_slice$(if $(SDC_GRADE),_$(SDC_GRADE))_func.sdc
 FUNC_SDC_mazurka      := constraints/mazurka$(if $(SDC_GRADE),_$(SDC_GRADE))_func.sdc

@@ -31,3 +31,15 @@ set die_size         {831.6 166.32}
 # hold cells rose from 2,858 to 4,079: register to register from 724 to
 # 1,287 and slice outputs from 40 to 336 (run top h).
 set top_region_width 191.248
+
+# Hold after the tree is repaired with 15 ps to spare. At 900 MHz the routed
+# layout came out up to 14 ps below the tree stage's estimate, and the ECO's
+# repair on the extracted routes took 1,170 to 3,351 cells for ends a few ps
+# short (runs top a to d, run record Implementation of release 1.3).
+set hold_margin 15
+
+# The ECO pads only ends under 3 ps. With 5 ps it put 1,120 hold cells on the
+# ends that the routes left between 0 and 5 ps, where 2 ends failed (run top
+# e). Sign-off read release 1.2's top 2.0 ps under the flow (+4.6 against
+# +6.6 ps at FF).
+set eco_hold_margin 3
