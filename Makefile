@@ -240,17 +240,23 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := search_slice mazurka
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-VIEWS_search_slice := $(R12)/search_slice/final.gds $(R12)/search_slice/search_slice.lef \
-  $(R12)/search_slice/search_slice_slow.lib $(R12)/search_slice/search_slice_typical.lib \
-  $(R12)/search_slice/search_slice_fast.lib $(R12)/search_slice/final.v $(R12)/search_slice/final_slow.spef \
-  $(R12)/search_slice/final_typical.spef $(R12)/search_slice/final_fast.spef
-VIEWS_mazurka := $(R12)/mazurka/final.gds $(R12)/mazurka/mazurka.lef $(R12)/mazurka/mazurka_slow.lib \
-  $(R12)/mazurka/mazurka_typical.lib $(R12)/mazurka/mazurka_fast.lib $(R12)/mazurka/final.v \
-  $(R12)/mazurka/final_slow.spef $(R12)/mazurka/final_typical.spef $(R12)/mazurka/final_fast.spef
-# The build folder of each level's views: release 1.2 hands off both levels
-# from its own build folder
-HANDOFF_BUILD_search_slice := $(R12)
-HANDOFF_BUILD_mazurka      := $(R12)
+# The views come from release 1.3's build folder, the 900 MHz grade, unless
+# HANDOFF_RELEASE_BUILD and HANDOFF_GRADE name another release (build/r12 and
+# an empty grade for release 1.2)
+HANDOFF_RELEASE_BUILD ?= $(R13)
+HANDOFF_GRADE         ?= 900
+HR := $(HANDOFF_RELEASE_BUILD)
+VIEWS_search_slice := $(HR)/search_slice/final.gds $(HR)/search_slice/search_slice.lef \
+  $(HR)/search_slice/search_slice_slow.lib $(HR)/search_slice/search_slice_typical.lib \
+  $(HR)/search_slice/search_slice_fast.lib $(HR)/search_slice/final.v $(HR)/search_slice/final_slow.spef \
+  $(HR)/search_slice/final_typical.spef $(HR)/search_slice/final_fast.spef
+VIEWS_mazurka := $(HR)/mazurka/final.gds $(HR)/mazurka/mazurka.lef $(HR)/mazurka/mazurka_slow.lib \
+  $(HR)/mazurka/mazurka_typical.lib $(HR)/mazurka/mazurka_fast.lib $(HR)/mazurka/final.v \
+  $(HR)/mazurka/final_slow.spef $(HR)/mazurka/final_typical.spef $(HR)/mazurka/final_fast.spef
+HANDOFF_BUILD_search_slice := $(HR)
+HANDOFF_BUILD_mazurka      := $(HR)
+HANDOFF_SDC_search_slice := $(foreach mode,$(HANDOFF_MODES),constraints/search_slice$(if $(and $(HANDOFF_GRADE),$(filter func,$(mode))),_$(HANDOFF_GRADE))_$(mode).sdc)
+HANDOFF_SDC_mazurka      := $(foreach mode,$(HANDOFF_MODES),constraints/mazurka$(if $(and $(HANDOFF_GRADE),$(filter func,$(mode))),_$(HANDOFF_GRADE))_$(mode).sdc)
 HANDOFF_SCRIPTS := scripts/handoff_sdc.tcl scripts/final_session.tcl scripts/manifest.py
 
 # The commit that the views are built from, asked of git in the Makefile's
@@ -274,7 +280,7 @@ define handoff_level
 	    case $$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; esac; \
 	    log=$(HANDOFF_BUILD_$(1))/$(1)/logs/handoff_$${mode}_$$corner.log; \
 	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_BUILD=$(HANDOFF_BUILD_$(1)) \
-	    HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$${mode}_$$view.sdc HANDOFF_COMMIT="$(HANDOFF_COMMIT)" \
+	    HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$${mode}_$$view.sdc HANDOFF_COMMIT="$(HANDOFF_COMMIT)" SDC_GRADE=$(HANDOFF_GRADE) \
 	      $(OPENROAD) -no_splash -exit -threads $(THREADS) scripts/handoff_sdc.tcl > $$log 2>&1 \
 	      || { tail -20 $$log; echo "handoff: $(1) $$mode $$corner failed, see $$log"; exit 1; }; \
 	    grep -E '^handoff: wrote' $$log; \
@@ -284,11 +290,11 @@ define handoff_level
 	@echo "handoff: $(1) views in $(HANDOFF)/$(1)"; ls $(HANDOFF)/$(1)
 endef
 .PHONY: handoff handoff-search_slice handoff-mazurka handoff-check
-handoff-search_slice: $(VIEWS_search_slice) $(foreach mode,$(HANDOFF_MODES),constraints/search_slice_$(mode).sdc) $(HANDOFF_SCRIPTS)
+handoff-search_slice: $(VIEWS_search_slice) $(HANDOFF_SDC_search_slice) $(HANDOFF_SCRIPTS)
 	$(call handoff_level,search_slice)
-handoff-mazurka: $(VIEWS_mazurka) $(foreach mode,$(HANDOFF_MODES),constraints/mazurka_$(mode).sdc) $(HANDOFF_SCRIPTS) \
-  $(R12)/search_slice/search_slice.lef $(R12)/search_slice/search_slice_slow.lib \
-  $(R12)/search_slice/search_slice_typical.lib $(R12)/search_slice/search_slice_fast.lib
+handoff-mazurka: $(VIEWS_mazurka) $(HANDOFF_SDC_mazurka) $(HANDOFF_SCRIPTS) \
+  $(HR)/search_slice/search_slice.lef $(HR)/search_slice/search_slice_slow.lib \
+  $(HR)/search_slice/search_slice_typical.lib $(HR)/search_slice/search_slice_fast.lib
 	$(call handoff_level,mazurka)
 handoff: handoff-search_slice handoff-mazurka
 
@@ -300,7 +306,7 @@ handoff-check:
 	  case $$level in search_slice) build=$(HANDOFF_BUILD_search_slice);; mazurka) build=$(HANDOFF_BUILD_mazurka);; esac; \
 	  $(PYTHON_EXE) scripts/check_handoff.py --build $$build --handoff $(HANDOFF) --out $(BUILD)/handoff_check/$$level \
 	    --levels $$level --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" \
-	    --openroad $(OPENROAD) --threads $(THREADS) --jobs $(HANDOFF_JOBS) || failed=1; \
+	    --openroad $(OPENROAD) --threads $(THREADS) --jobs $(HANDOFF_JOBS) --grade "$(HANDOFF_GRADE)" || failed=1; \
 	done; exit $$failed
 
 # Flat timing of both levels, each mode and corner in a session of its own,
@@ -308,10 +314,11 @@ handoff-check:
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 .PHONY: flat
 FLAT_ROOT ?= $(ECO)
+FLAT_GRADE ?=
 flat: $(SLICE)/final.odb $(FLAT_ROOT)/mazurka/final.odb
 	@mkdir -p $(BUILD)/flat; failed=0; \
 	for run in $(FLAT_RUNS); do \
-	  FLAT_BUILD=$(FLAT_ROOT) FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} \
+	  FLAT_BUILD=$(FLAT_ROOT) FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} SDC_GRADE=$(FLAT_GRADE) \
 	    $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $(BUILD)/flat/$$run.log 2>&1 || failed=1; \
 	  grep -E '^flat:' $(BUILD)/flat/$$run.log || { echo "flat: $$run gave no result, see $(BUILD)/flat/$$run.log"; failed=1; }; \
 	done; \
@@ -362,6 +369,71 @@ DROP_TOP   ?= $(BUILD)/signoff/mazurka_counter_clear
 drop:
 	tclsh scripts/placement_drop.tcl $(DROP_SLICE) $(DROP_TOP)
 
+# Whole sign-off of release 1.3, the 900 MHz grade: releases 1.0, 1.1 and
+# 1.2 rebuilt and compared with their recorded files, both levels of release
+# 1.3 built to GDS and signed off, the top's abstract compared with release
+# 1.2's, then flat timing at the grade's clock, the floorplan checks, the drop
+# of each placement, the project's own checks on release 1.3's netlists, the
+# hold census and the area and power census against release 1.2's. The
+# slice's sign-off runs beside the top's layout. It goes on past a failure
+# and lists what failed. SIGNOFF_RELEASE and SIGNOFF_HANDOFF work as for
+# release 1.2 below.
+R13_SIGNOFF := $(BUILD)/signoff
+signoff:
+	@failed=""; \
+	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
+	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
+	  else echo "signoff: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
+	step release-1.1 $(MAKE) --no-print-directory release-1.1; \
+	step release-1.2 $(MAKE) --no-print-directory release-1.2; \
+	step slice-layout $(MAKE) --no-print-directory r13 R13_GOALS=slice-route; \
+	mkdir -p $(R13_SIGNOFF); rm -f $(R13_SIGNOFF)/slice.failed; \
+	( step slice-signoff signoff run signoff/search_slice_900.toml $(R12_SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) --out $(R13_SIGNOFF)/search_slice_900 \
+	    || echo slice-signoff > $(R13_SIGNOFF)/slice.failed ) & slice_run=$$!; \
+	step top-layout $(MAKE) --no-print-directory r13 R13_GOALS="top-route $(R13)/mazurka/mazurka.lef"; \
+	step abstract $(MAKE) --no-print-directory abstract-1.3; \
+	wait $$slice_run; if [ -f $(R13_SIGNOFF)/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
+	rm -f $(R13_SIGNOFF)/handoff.failed; handoff_run=""; \
+	if [ -n "$(SIGNOFF_HANDOFF)" ]; then \
+	  ( step handoff $(MAKE) --no-print-directory handoff THREADS=2 || echo handoff >> $(R13_SIGNOFF)/handoff.failed; \
+	    step handoff-check $(MAKE) --no-print-directory handoff-check THREADS=2 HANDOFF_JOBS=2 || echo handoff-check >> $(R13_SIGNOFF)/handoff.failed ) & \
+	  handoff_run=$$!; \
+	fi; \
+	step top-signoff signoff run signoff/mazurka_900.toml $(R12_SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(R13_SIGNOFF)/mazurka_900; \
+	if [ -n "$$handoff_run" ]; then wait $$handoff_run; fi; \
+	if [ -f $(R13_SIGNOFF)/handoff.failed ]; then failed="$$failed $$(cat $(R13_SIGNOFF)/handoff.failed | tr '\n' ' ')"; fi; \
+	step flat $(MAKE) --no-print-directory flat FLAT_ROOT=$(R13) FLAT_GRADE=900; \
+	step slice-check $(MAKE) --no-print-directory r13 R13_GOALS=final-check-search_slice; \
+	step top-check $(MAKE) --no-print-directory r13 R13_GOALS=final-check-mazurka; \
+	step drop $(MAKE) --no-print-directory drop DROP_SLICE=$(R13_SIGNOFF)/search_slice_900 DROP_TOP=$(R13_SIGNOFF)/mazurka_900; \
+	step verify $(MAKE) --no-print-directory r13 R13_GOALS=verify; \
+	step verify-counter-clear $(MAKE) --no-print-directory verify-counter-clear CLEAR_NETLIST=$(R13)/mazurka/final.v; \
+	step hold-census $(MAKE) --no-print-directory r13 R13_GOALS=hold-census; \
+	step census $(MAKE) --no-print-directory census-1.3; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# The top of release 1.3 keeps release 1.2's abstract
+.PHONY: abstract-1.3 census-1.3
+abstract-1.3: $(R12)/mazurka/mazurka.lef $(R13)/mazurka/mazurka.lef
+	@sha256sum $^
+	@cmp $^ && echo "abstract: the top's LEF of release 1.3 equals release 1.2's"
+
+# Area, power and hold cells of release 1.3 against release 1.2's census,
+# from the sign-off runs of release 1.3
+census-1.3:
+	@mkdir -p $(CENSUS)
+	$(PYTHON_EXE) scripts/breakdown.py table --level search_slice_900 \
+	  --instances $(R13_SIGNOFF)/search_slice_900/power/instances.tsv --report $(R13_SIGNOFF)/search_slice_900/report.json \
+	  --netlist $(R13)/search_slice/final.v --run release-1.3 -o $(CENSUS)/search_slice-release-1.3.json
+	$(PYTHON_EXE) scripts/breakdown.py table --level mazurka_900 \
+	  --instances $(R13_SIGNOFF)/mazurka_900/power/instances.tsv --report $(R13_SIGNOFF)/mazurka_900/report.json \
+	  --partition $(R13_SIGNOFF)/search_slice_900/report.json --netlist $(R13)/mazurka/final.v \
+	  --liberty $(R13)/search_slice/search_slice_typical.lib --run release-1.3 -o $(CENSUS)/mazurka-release-1.3.json
+	$(PYTHON_EXE) scripts/breakdown.py compare \
+	  --before runs/census/search_slice-release-1.2.json runs/census/mazurka-release-1.2.json \
+	  --after $(CENSUS)/search_slice-release-1.3.json $(CENSUS)/mazurka-release-1.3.json
+
 # Whole sign-off of release 1.2: releases 1.0 and 1.1 rebuilt and compared
 # with their recorded files, both levels of release 1.2 built to GDS and
 # signed off, the top's abstract compared with release 1.1's, then flat
@@ -380,9 +452,10 @@ TOP_SIGNOFF_JOBS   ?= 11
 SIGNOFF_RELEASE    ?=
 SIGNOFF_HANDOFF    ?=
 R12_SIGNOFF := $(BUILD)/signoff
+CENSUS := $(BUILD)/census
 R12_SIGNOFF_FLAGS := $(if $(SIGNOFF_RELEASE),--release)
-.PHONY: signoff signoff-1.1 signoff-1.0-top release-1.0 release-1.1 release-1.0-files release-1.1-files abstract-1.2
-signoff:
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0-top release-1.0 release-1.1 release-1.0-files release-1.1-files abstract-1.2
+signoff-1.2:
 	@failed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
 	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
@@ -422,7 +495,6 @@ abstract-1.2: $(ECO_TOP)/mazurka.lef $(R12)/mazurka/mazurka.lef
 
 # Area, power and hold cells of release 1.2 against release 1.1's census,
 # from the sign-off runs of release 1.2
-CENSUS := $(BUILD)/census
 census:
 	@mkdir -p $(CENSUS)
 	$(PYTHON_EXE) scripts/breakdown.py table --level search_slice \

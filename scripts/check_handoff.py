@@ -31,7 +31,14 @@ def parse_args():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--grade", default="", help="speed grade whose functional constraints the views follow")
     return parser.parse_args()
+
+
+def committed_sdc(args, level, mode):
+    """The committed constraints of a level and mode, a speed grade's own in functional mode"""
+    grade = f"_{args.grade}" if args.grade and mode == "func" else ""
+    return f"constraints/{level}{grade}_{mode}.sdc"
 
 
 def run_session(args, level, mode, corner, reader, sdc):
@@ -144,7 +151,7 @@ def main():
         for level, mode, corner in cases:
             sdc = os.path.join(args.handoff, level, f"{level}_{mode}_{VIEWS[corner]}.sdc")
             sessions[(level, mode, corner, "helper")] = pool.submit(
-                run_session, args, level, mode, corner, "helper", f"constraints/{level}_{mode}.sdc")
+                run_session, args, level, mode, corner, "helper", committed_sdc(args, level, mode))
             if os.path.exists(sdc):
                 sessions[(level, mode, corner, "plain")] = pool.submit(
                     run_session, args, level, mode, corner, "plain", sdc)

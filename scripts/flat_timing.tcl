@@ -44,7 +44,8 @@ foreach slice $slices {
 
 # Constraints of the mode, against the built trees of both levels
 set ::clock_tree_built 1
-read_sdc constraints/mazurka_$mode.sdc
+set grade [expr {[info exists ::env(SDC_GRADE)] ? $::env(SDC_GRADE) : ""}]
+read_sdc constraints/mazurka[expr {$grade ne "" && $mode eq "func" ? "_$grade" : ""}]_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Every path, then those that cross a slice's edge in either direction

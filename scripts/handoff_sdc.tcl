@@ -6,7 +6,9 @@ set corner $::env(HANDOFF_CORNER)
 set build  $::env(HANDOFF_BUILD)
 set output $::env(HANDOFF_SDC)
 set commit $::env(HANDOFF_COMMIT)
-set source_sdc constraints/${level}_$mode.sdc
+# A speed grade has functional constraints of its own
+set grade [expr {[info exists ::env(SDC_GRADE)] ? $::env(SDC_GRADE) : ""}]
+set source_sdc constraints/${level}[expr {$grade ne "" && $mode eq "func" ? "_$grade" : ""}]_$mode.sdc
 
 source scripts/final_session.tcl
 

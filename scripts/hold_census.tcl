@@ -37,7 +37,8 @@ read_verilog $build/$level/final.v
 link_design $level
 read_spef $build/$level/final_$view.spef
 set ::clock_tree_built 1
-read_sdc constraints/${level}_$mode.sdc
+set grade [expr {[info exists ::env(SDC_GRADE)] ? $::env(SDC_GRADE) : ""}]
+read_sdc constraints/${level}[expr {$grade ne "" && $mode eq "func" ? "_$grade" : ""}]_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Interfaces by port name
