@@ -596,6 +596,14 @@ routed-picture-1.2: $(R12)/search_slice/final.odb $(R12)/mazurka/final.odb
 	$(call draw_level,search_slice,$(R12)/search_slice/final.def,$(BUILD)/search_slice_1.2_routed.png,$(SLICE_LEFS),420)
 	$(call draw_level,mazurka,$(R12)/mazurka/final.def,$(BUILD)/mazurka_1.2_routed.png,$(R12_TOP_LEFS),900)
 
+# Pictures of release 1.3's routed levels, small enough to commit
+.PHONY: routed-picture-1.3
+R13_TOP_LEFS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(R13)/search_slice/search_slice.lef
+routed-picture-1.3: $(R13)/search_slice/final.odb $(R13)/mazurka/final.odb
+	$(call draw_level,search_slice,$(R13)/search_slice/final.def,$(BUILD)/search_slice_1.3_routed.png,$(SLICE_LEFS),420)
+	$(call draw_level,mazurka,$(R13)/mazurka/final.def,$(BUILD)/mazurka_1.3_routed.png,$(R13_TOP_LEFS),900)
+
 # Protocol models of the cache, outside CI
 model:
 	sh model/murphi/run.sh

@@ -38,30 +38,48 @@ verification() {
   fi
 }
 
-# Lay out release 1.2's slice through global placement, then check both
-# levels early
+# Lay out each grade's slice through global placement, prove the 900 MHz
+# grade's netlist against the RTL, then check every level early
 layout() {
   local r12="$build/r12"
-  step slice-flow "$make_command" --no-print-directory BUILD="$build" r12-place
-  step slice-equiv "$make_command" --no-print-directory BUILD="$build" EQUIV_NETLIST="$r12/search_slice/global.v" r12-ci-equiv
-  step slice-early signoff run signoff/search_slice_1.2.toml --early "$r12/search_slice/placed.def" --out "$build/signoff/search_slice-early"
-  step slice-check "$make_command" --no-print-directory BUILD="$build" r12-ci-check
-  step top-synth "$make_command" --no-print-directory BUILD="$build" r12 R12_GOALS="$r12/mazurka/synth.v"
-  step top-early signoff run signoff/mazurka_1.2.toml --early "$r12/mazurka/synth.v" --out "$build/signoff/mazurka-early"
+  local r13="$build/r13"
+  step slice-flow "$make_command" --no-print-directory BUILD="$build" r13-place
+  step slice-equiv "$make_command" --no-print-directory BUILD="$build" EQUIV_NETLIST="$r13/search_slice/global.v" r13-ci-equiv
+  step slice-early signoff run signoff/search_slice_900.toml --early "$r13/search_slice/placed.def" --out "$build/signoff/search_slice_900-early"
+  step slice-check "$make_command" --no-print-directory BUILD="$build" r13-ci-check
+  step top-synth "$make_command" --no-print-directory BUILD="$build" r13 R13_GOALS="$r13/mazurka/synth.v"
+  step top-early signoff run signoff/mazurka_900.toml --early "$r13/mazurka/synth.v" --out "$build/signoff/mazurka_900-early"
+  step slice-flow-1.2 "$make_command" --no-print-directory BUILD="$build" r12-place
+  step slice-early-1.2 signoff run signoff/search_slice_1.2.toml --early "$r12/search_slice/placed.def" --out "$build/signoff/search_slice_1.2-early"
+  step top-synth-1.2 "$make_command" --no-print-directory BUILD="$build" r12 R12_GOALS="$r12/mazurka/synth.v"
+  step top-early-1.2 signoff run signoff/mazurka_1.2.toml --early "$r12/mazurka/synth.v" --out "$build/signoff/mazurka_1.2-early"
 }
 
-# The patched sources of release 1.1, which the configurations of release
-# 1.2's top names
+# Check one level's bench alone
+bench_only() {
+  local level=$1
+  step "$level-bench" signoff run "signoff/$level.toml" --only lock,design,bench --out "$build/signoff/$level-bench"
+}
+
+# The patched sources of release 1.1, which the configurations of the tops
+# of releases 1.2 and 1.3 name
 patched_top() {
   if step eco-sources "$make_command" --no-print-directory eco-sources; then
-    verification mazurka_1.2
+    verification mazurka_900
+    bench_only mazurka_1.2
   else
-    echo "mazurka_1.2-bench mazurka_1.2-mutants mazurka_1.2-coverage" >> "$failed"
+    echo "mazurka_900-bench mazurka_900-mutants mazurka_900-coverage mazurka_1.2-bench" >> "$failed"
   fi
 }
 
-verification search_slice_1.2 &
-verification mazurka &
+# Release 1.0's top and both grades' slices share one group
+earlier_levels() {
+  verification mazurka
+  bench_only search_slice_1.2
+}
+
+verification search_slice_900 &
+earlier_levels &
 patched_top &
 layout &
 wait
