@@ -87,3 +87,20 @@ search_slice_1.2,setup_slack_ns,0.126123
 search_slice_1.2,synth_cells,27188
 search_slice_1.2,timed_endpoints,44837
 search_slice_1.2,wire_length_um,227165
+search_slice_900,bench_distances_per_cycle,0.838
+search_slice_900,bench_merge_cycles,35
+search_slice_900,bench_peak_end_ns,2488.6
+search_slice_900,bench_peak_start_ns,1919.8
+search_slice_900,bench_unpadded_distances_per_cycle,0.75
+search_slice_900,cell_area_um2,5339.49
+search_slice_900,core_area_um2,18510.8
+search_slice_900,die_area_um2,18510.8
+search_slice_900,excepted_endpoints,0
+search_slice_900,exceptions,1
+search_slice_900,hold_slack_ns,0.00947
+search_slice_900,period_ns,1.111
+search_slice_900,power_mw,37.4224
+search_slice_900,setup_slack_ns,0.064655
+search_slice_900,synth_cells,27306
+search_slice_900,timed_endpoints,44837
+search_slice_900,wire_length_um,223905
