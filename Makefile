@@ -366,8 +366,9 @@ hold-census: $(SLICE)/final.odb $(TOP)/final.odb
 .PHONY: drop
 DROP_SLICE ?= $(BUILD)/signoff/search_slice
 DROP_TOP   ?= $(BUILD)/signoff/mazurka_counter_clear
+DROP_LIMITS ?= signoff/mazurka.limits.toml
 drop:
-	tclsh scripts/placement_drop.tcl $(DROP_SLICE) $(DROP_TOP)
+	tclsh scripts/placement_drop.tcl $(DROP_SLICE) $(DROP_TOP) $(DROP_LIMITS)
 
 # Whole sign-off of release 1.3, the 900 MHz grade: releases 1.0, 1.1 and
 # 1.2 rebuilt and compared with their recorded files, both levels of release
@@ -405,7 +406,8 @@ signoff:
 	step flat $(MAKE) --no-print-directory flat FLAT_ROOT=$(R13) FLAT_GRADE=900; \
 	step slice-check $(MAKE) --no-print-directory r13 R13_GOALS=final-check-search_slice; \
 	step top-check $(MAKE) --no-print-directory r13 R13_GOALS=final-check-mazurka; \
-	step drop $(MAKE) --no-print-directory drop DROP_SLICE=$(R13_SIGNOFF)/search_slice_900 DROP_TOP=$(R13_SIGNOFF)/mazurka_900; \
+	step drop $(MAKE) --no-print-directory drop DROP_SLICE=$(R13_SIGNOFF)/search_slice_900 DROP_TOP=$(R13_SIGNOFF)/mazurka_900 \
+	  DROP_LIMITS=signoff/mazurka_900.limits.toml; \
 	step verify $(MAKE) --no-print-directory r13 R13_GOALS=verify; \
 	step verify-counter-clear $(MAKE) --no-print-directory verify-counter-clear CLEAR_NETLIST=$(R13)/mazurka/final.v; \
 	step hold-census $(MAKE) --no-print-directory r13 R13_GOALS=hold-census; \

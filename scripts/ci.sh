@@ -66,9 +66,20 @@ bench_only() {
 patched_top() {
   if step eco-sources "$make_command" --no-print-directory eco-sources; then
     verification mazurka_900
+  else
+    echo "mazurka_900-bench mazurka_900-mutants mazurka_900-coverage" >> "$failed"
+  fi
+}
+
+# The 900 MHz slice, then release 1.2's top, whose patched sources the group
+# beside it writes in its first second
+grade_slice() {
+  verification search_slice_900
+  if [ -f build/eco/counter_clear/src/design.json ]; then
     bench_only mazurka_1.2
   else
-    echo "mazurka_900-bench mazurka_900-mutants mazurka_900-coverage mazurka_1.2-bench" >> "$failed"
+    echo "ci: mazurka_1.2-bench not run, since the patched sources are missing"
+    echo "mazurka_1.2-bench" >> "$failed"
   fi
 }
 
@@ -78,7 +89,7 @@ earlier_levels() {
   bench_only search_slice_1.2
 }
 
-verification search_slice_900 &
+grade_slice &
 earlier_levels &
 patched_top &
 layout &

@@ -8,8 +8,23 @@ set slices    {u_slice0 u_slice1 u_slice2 u_slice3}
 # The limit is 3% at 1.25 times peak power, and drop scales with current
 set limit_pct 3.0
 set scale     1.25
-# SRAM power estimates in mW, which sign-off adds to each macro's Liberty power
-set estimates {fakeram_256x128 5.0 fakeram7_64x256 4.0 fakeram7_128x64 2.0}
+# Read the SRAM power estimates in mW, which sign-off adds to each macro's
+# Liberty power, from the top's limits of the grade
+set limits_file [expr {$argc > 2 ? [lindex $argv 2] : "signoff/mazurka.limits.toml"}]
+set limits_text [read [open $limits_file]]
+if {![regexp -line {^macro_mw\s*=\s*\{([^\}]*)\}} $limits_text -> macro_list]} {
+  puts "drop: FAIL no macro_mw estimates in $limits_file"
+  exit 1
+}
+set estimates {}
+foreach entry [split $macro_list ,] {
+  if {![regexp {^\s*(\S+)\s*=\s*([0-9.]+)\s*$} $entry -> macro power]} {
+    puts "drop: FAIL unreadable estimate '$entry' in $limits_file"
+    exit 1
+  }
+  dict set estimates $macro $power
+}
+puts "drop: SRAM estimates of $limits_file: $estimates"
 
 set failures 0
 proc fail {text} {
