@@ -604,6 +604,116 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - 0 [#drc]_
      - 138,312
      - ``release-1.2.rst``
+   * - ``timing-900-r12``
+     - both levels
+     - release 1.2's final layouts timed at 1111 ps
+     - +4.5 flat, -14.5 slice at 0.8 ns budgets [#layoutonly]_
+     - -80.8 (slice)
+     - +5.0 flat [#layoutonly]_
+     - none made
+     - [#nodrc]_
+     - 138,312
+     - ``timing-900.rst``
+   * - ``implement-1.3 slice a``
+     - ``search_slice``
+     - final layout at 1111 ps
+     - +59.5 [#layoutonly]_
+     - 0 [#tns]_
+     - +8.7 [#layoutonly]_
+     - not kept
+     - [#nodrc]_
+     - 18,510.8
+     - ``implement-1.3.rst``
+   * - ``implement-1.3 top a``
+     - ``mazurka``
+     - final layout at 1111 ps, hold repair changed
+     - +138.7 [#layoutonly]_
+     - 0 [#tns]_
+     - +9.8 [#layoutonly]_
+     - not kept
+     - [#nodrc]_
+     - 138,312
+     - ``implement-1.3.rst``
+   * - ``implement-1.3 top b``
+     - ``mazurka``
+     - final layout at 1111 ps, hold repair changed
+     - +118.8 [#layoutonly]_
+     - 0 [#tns]_
+     - +7.3 [#layoutonly]_
+     - not kept
+     - [#nodrc]_
+     - 138,312
+     - ``implement-1.3.rst``
+   * - ``implement-1.3 top c``
+     - ``mazurka``
+     - final layout at 1111 ps, hold repair changed
+     - +137.0 [#layoutonly]_
+     - 0 [#tns]_
+     - +5.6 [#layoutonly]_
+     - not kept
+     - [#nodrc]_
+     - 138,312
+     - ``implement-1.3.rst``
+   * - ``implement-1.3 top d``
+     - ``mazurka``
+     - final layout at 1111 ps, hold repair changed
+     - +135.6 [#layoutonly]_
+     - 0 [#tns]_
+     - +5.5 [#layoutonly]_
+     - not kept
+     - [#nodrc]_
+     - 138,312
+     - ``implement-1.3.rst``
+   * - ``implement-1.3 top e``
+     - ``mazurka``
+     - final layout at 1111 ps, hold repair changed
+     - +108.0 [#layoutonly]_
+     - 0 [#tns]_
+     - +9.7 [#layoutonly]_
+     - not kept
+     - [#nodrc]_
+     - 138,312
+     - ``implement-1.3.rst``
+   * - ``implement-1.3 top f``
+     - ``mazurka``
+     - final layout at 1111 ps, hold repair changed
+     - +112.8 [#layoutonly]_
+     - 0 [#tns]_
+     - +8.9 [#layoutonly]_
+     - not kept
+     - [#nodrc]_
+     - 138,312
+     - ``implement-1.3.rst``
+   * - ``signoff-slice-900``
+     - ``search_slice``
+     - sign-off of slice a, SIGNOFF PASS
+     - +64.7
+     - 0
+     - +9.5
+     - not kept
+     - 0 [#drc]_
+     - 18,510.8
+     - ``implement-1.3.rst``
+   * - ``signoff-mazurka-900``
+     - ``mazurka``
+     - sign-off of top f in three runs
+     - +107.9
+     - 0
+     - +4.7
+     - not kept
+     - 0 [#drc]_
+     - 138,312
+     - ``implement-1.3.rst``
+   * - ``timing-900-r13``
+     - both levels
+     - release 1.3's final layouts by class at 1111 ps
+     - +59.5 flat [#layoutonly]_
+     - 0
+     - +8.2 flat [#layoutonly]_
+     - none made
+     - [#nodrc]_
+     - 138,312
+     - ``implement-1.3.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -906,3 +1016,30 @@ Commands
    --seed 12 -j 15`` (PASS, 286 windows, 0 markers, 900 s) and the same
    without a seed (PASS, 930 s), to compare the two draws: 422 distinct
    windows (record Release 1.2, section The DRC draw, on a new machine).
+
+``timing-900-r12``
+   ``make release-1.2`` (five files equal to ``runs/release-1.2.sha256``),
+   then ``make classes CLASSES_ROOT=build/r12``: release 1.2's layouts timed
+   at 1111 ps with the grade's constraints, by class of path, and each slice
+   pin's share of the cycle seen flat. The slice was also timed by hand with
+   release 1.2's 800 ps budgets (record Timing of release 1.2 at 900 MHz).
+
+``implement-1.3 slice a``, ``implement-1.3 top a`` to ``f``
+   ``make r13`` with the settings of each run: the slice once, the top six
+   times with its hold repair changed (record Implementation of release
+   1.3). Top f is kept.
+
+``signoff-slice-900``
+   ``signoff run signoff/search_slice_900.toml -j 6`` on slice a: SIGNOFF
+   PASS, 28 checks, then the same with ``--record``, which wrote the slice's
+   rows of ``signoff.csv``.
+
+``signoff-mazurka-900``
+   ``signoff run signoff/mazurka_900.toml -j 8`` on top f, then ``--record
+   --only bench,size,exceptions,slack,power,ir,routing`` and ``--record
+   --only placement,constrained``, which wrote the top's rows of
+   ``signoff.csv`` (record Implementation of release 1.3, section Kept
+   layouts).
+
+``timing-900-r13``
+   ``make classes CLASSES_ROOT=build/r13`` on slice a and top f.
