@@ -17,16 +17,69 @@ and the runs made on them, unless a figure names a run of release 1.1. Each
 figure names its run, and the table of runs (Runs) says what each run ran.
 The figures change with every new layout.
 
+The 900 MHz grade (release 1.3)
+-------------------------------
+
+Release 1.3 is the block's 900 MHz speed grade: a new implementation of both
+levels at release 1.1's function that closes timing with the core clock at
+1.111 ns at SS, 0.63 V and 100 C. It goes in the same place of the chip's
+floorplan as release 1.2, which stays the 800 MHz grade. It has not been
+released yet: the figures below are of the layouts of ``make r13`` signed off
+outside a release run, and the release run will rebuild them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.2
+   * - ``mazurka.lef``
+     - the same file (SHA-256 ``54b48081...``)
+   * - ``mazurka.gds``, ``mazurka.v``, ``mazurka_*.spef``, ``mazurka_*.lib``
+     - differ: a new layout of the top and of the slice inside it
+   * - ``mazurka_func_*.sdc``
+     - differ: ``clk`` at 1.111 ns, and the crossing bounds of section Port
+       timing taken from that period
+   * - ``mazurka_shift_*.sdc``
+     - the same constraints: scan shift stays at 100 MHz
+   * - every view of ``search_slice``
+     - differ: a new layout of the slice at the same outline (149.040 x
+       124.2 um), with the same 402 signal pins on the same edges and layers
+       at new places along them, and port budgets split again for 1.111 ns.
+       The slice is inside the top's views, and a chip does not place it on
+       its own
+
+At the chip ports nothing changes but the clock. Each neighbor keeps the
+budget of section Port timing in ns (0.50 ns for the dot-product array, 0.56
+ns for the memory network, 0.68 ns for the host queue manager and the core
+scan ports, 5.0 ns for the register port), because neither the abutted
+arrays nor the wires across the die get faster with the clock, so the block
+keeps the rest of the shorter cycle for itself. The minimum delays stay 0 ps,
+and the loads, uncertainties and derates are unchanged. Every path between
+``csr_clk`` and ``clk`` is bounded to 1.111 ns (10 ns in shift), and the path
+from ``csr_rst_n`` to its synchronizer in the core to 6.111 ns (12 ns in
+shift), both with hold cut. Scan shift stays at 100 MHz with the budgets of
+the 800 MHz grade.
+
+At 900 MHz the top's power at peak load is 206.8 mW, of which 194.6 mW is
+its macros: the four slices at 37.4 mW each and the top's six SRAMs. The
+SRAM estimates scale with the clock (5.625, 4.5 and 2.25 mW), so the SRAMs
+of the whole block draw an estimated 176.1 mW. The standard cells of the top
+and its four slices draw 30.8 mW. The worst static drop of a slice placement
+at 1.25 times that power is 1.915% on VDD (``u_slice2``) and 1.771% on VSS
+(``u_slice1``), against 3% per rail. These figures are of runs
+``signoff-mazurka-900`` and ``signoff-slice-900`` on the layouts of ``make
+r13`` (run record Implementation of release 1.3), which the release run
+will rebuild and sign off again.
+
 Release 1.2
 -----------
 
 Release 1.2 is a new implementation of both levels at release 1.1's
-function, with less area, power and fewer hold cells. It has not been
-released yet, and the views below are those that it will change. Its
+function, with less area, power and fewer hold cells. It was released at
+commit ``8a1034f`` (run record Release 1.2). Its
 register port, ports, pins, pin order and outline are release 1.1's, and the
 top's pins are placed from release 1.1's abstract, so the top's LEF is the
-same file (SHA-256 ``54b48081...`` in the layout built at commit
-``1403ba2``). The sign-off configuration of the top holds the outline, ports,
+same file (SHA-256 ``54b48081...``). The sign-off configuration of the top holds the outline, ports,
 pins and pin order to release 1.1's routed top with a ``[frozen]`` table.
 
 .. list-table::
