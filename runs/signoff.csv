@@ -35,6 +35,24 @@ mazurka_1.2,setup_slack_ns,0.182382
 mazurka_1.2,synth_cells,32219
 mazurka_1.2,timed_endpoints,56942
 mazurka_1.2,wire_length_um,671315
+mazurka_900,bench_distances_per_cycle,0.838
+mazurka_900,bench_merge_cycles,35
+mazurka_900,bench_peak_end_ns,2488.6
+mazurka_900,bench_peak_start_ns,1919.8
+mazurka_900,bench_unpadded_distances_per_cycle,0.75
+mazurka_900,cell_area_um2,6821.81
+mazurka_900,core_area_um2,138312
+mazurka_900,die_area_um2,138312
+mazurka_900,excepted_endpoints,1660
+mazurka_900,exceptions,13
+mazurka_900,hold_slack_ns,0.004715
+mazurka_900,max_delays_ns,29.222
+mazurka_900,period_ns,1.111
+mazurka_900,power_mw,206.845
+mazurka_900,setup_slack_ns,0.107919
+mazurka_900,synth_cells,31939
+mazurka_900,timed_endpoints,56942
+mazurka_900,wire_length_um,673471
 mazurka_counter_clear,bench_distances_per_cycle,0.853
 mazurka_counter_clear,bench_merge_cycles,35
 mazurka_counter_clear,bench_peak_end_ns,3520
