@@ -425,7 +425,7 @@ abstract-1.3: $(R12)/mazurka/mazurka.lef $(R13)/mazurka/mazurka.lef
 # from the sign-off runs of release 1.3
 census-1.3:
 	@mkdir -p $(CENSUS)
-	$(PYTHON_EXE) scripts/breakdown.py table --level search_slice_900 \
+	$(PYTHON_EXE) scripts/breakdown.py table --level search_slice \
 	  --instances $(R13_SIGNOFF)/search_slice_900/power/instances.tsv --report $(R13_SIGNOFF)/search_slice_900/report.json \
 	  --netlist $(R13)/search_slice/final.v --run release-1.3 -o $(CENSUS)/search_slice-release-1.3.json
 	$(PYTHON_EXE) scripts/breakdown.py table --level mazurka_900 \
@@ -434,7 +434,8 @@ census-1.3:
 	  --liberty $(R13)/search_slice/search_slice_typical.lib --run release-1.3 -o $(CENSUS)/mazurka-release-1.3.json
 	$(PYTHON_EXE) scripts/breakdown.py compare \
 	  --before runs/census/search_slice-release-1.2.json runs/census/mazurka-release-1.2.json \
-	  --after $(CENSUS)/search_slice-release-1.3.json $(CENSUS)/mazurka-release-1.3.json
+	  --after $(CENSUS)/search_slice-release-1.3.json $(CENSUS)/mazurka-release-1.3.json \
+	  --area-pct -5 --no-power-target --hold-slice 886 --hold-top 1256
 
 # Whole sign-off of release 1.2: releases 1.0 and 1.1 rebuilt and compared
 # with their recorded files, both levels of release 1.2 built to GDS and

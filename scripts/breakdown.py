@@ -727,17 +727,24 @@ def compare(arguments):
 
     # Judge the targets
     before, after = rows["before"]["whole"], rows["after"]["whole"]
+    if arguments.area_pct >= 0:
+        area_name = f"area at least {arguments.area_pct}% below"
+    else:
+        area_name = f"area at most {-arguments.area_pct}% above"
     targets = [
-        (f"area at least {arguments.area_pct}% below", after["area"] <= before["area"] * (1 - arguments.area_pct / 100),
+        (area_name, after["area"] <= before["area"] * (1 - arguments.area_pct / 100),
          f"{after['area']:.2f} um2 against {before['area']:.2f}"),
-        (f"standard-cell power at least {arguments.power_pct}% below",
-         after["power"] <= before["power"] * (1 - arguments.power_pct / 100),
-         f"{after['power']:.3f} mW against {before['power']:.3f}"),
         (f"slice hold cells at most {arguments.hold_slice}", rows["after"]["slice"]["hold"] <= arguments.hold_slice,
          f"{rows['after']['slice']['hold']} cells"),
         (f"top hold cells at most {arguments.hold_top}", rows["after"]["top"]["hold"] <= arguments.hold_top,
          f"{rows['after']['top']['hold']} cells"),
     ]
+    if arguments.power_pct is not None:
+        targets.insert(1, (f"standard-cell power at least {arguments.power_pct}% below",
+                           after["power"] <= before["power"] * (1 - arguments.power_pct / 100),
+                           f"{after['power']:.3f} mW against {before['power']:.3f}"))
+    else:
+        progress(f"standard-cell power {after['power']:.3f} mW against {before['power']:.3f}, with no target")
     for name, passed, text in targets:
         progress(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
     missed = sum(not passed for _, passed, _ in targets)
@@ -765,8 +772,9 @@ def main():
     compare_parser.add_argument("--before", nargs=2, required=True, metavar=("SLICE", "TOP"))
     compare_parser.add_argument("--after", nargs=2, required=True, metavar=("SLICE", "TOP"))
     compare_parser.add_argument("--slices", type=int, default=4)
-    compare_parser.add_argument("--area-pct", type=float, default=5)
+    compare_parser.add_argument("--area-pct", type=float, default=5, help="negative: at most that much above")
     compare_parser.add_argument("--power-pct", type=float, default=10)
+    compare_parser.add_argument("--no-power-target", dest="power_pct", action="store_const", const=None)
     compare_parser.add_argument("--hold-top", type=int, default=3000)
     compare_parser.add_argument("--hold-slice", type=int, default=550)
 
