@@ -137,7 +137,7 @@ Sign-off of the kept layouts, outside a release run:
   was run again to give ``levels`` a passing report.
 * ``signoff run signoff/mazurka_900.toml --record --only
   bench,size,exceptions,slack,power,ir,routing -j 6``: all seven passed, and
-  ``--record --only placement,constrained`` was still running when this record was written. Together they wrote the
+  ``--record --only placement,constrained`` passed both (19 of 19 constrained items). Together they wrote the
   top's rows of ``runs/signoff.csv``.
 
 Setup at SS is +64.7 ps in the slice and +107.9 ps in the top, and hold at
@@ -161,9 +161,27 @@ netlist. Area, power and hold cells against release 1.2 (sign-off's power at
 peak load, the census of ``scripts/breakdown.py``) are in the README and in
 the table below.
 
-The census by group (``make census-1.3``) needs a whole sign-off run of the
-top and was not made. Sign-off's own figures at peak load give, for the
-standard cells, 4.63 mW in each slice and 12.26 mW in the top, 30.76 mW in
-all against release 1.2's 29.84 mW at 800 MHz (+3.1%), and leakage of 0.52
-mW in each slice and 0.80 mW in the top. The SRAMs draw an estimated 176.1
-mW (157.0 mW at 800 MHz).
+Power at peak load by group, whole design (four slices and the top), from
+``scripts/breakdown.py`` on the sign-off power runs of slice a
+(``--record`` run) and top f (the ``--record --only`` runs), against release
+1.2's census at 800 MHz:
+
+==============================  ================  ================
+Group (mW)                      Release 1.2       Release 1.3
+==============================  ================  ================
+Registers                       12.555            12.706
+Clock tree                      7.382             8.364
+Combinational logic             4.872             4.118
+Repair buffers                  2.682             3.052
+Clock gates                     2.045             1.986
+Hold cells                      0.298             0.534
+Standard cells in all           29.838            30.763
+SRAMs (estimates)               156.998           176.083
+==============================  ================  ================
+
+Leakage is in these groups. Sign-off gives it on its own line as 0.52 mW in
+each slice and 0.80 mW in the top at 900 MHz, 2.90 mW in all. Release 1.2's
+record did not keep it, so it has no figure to compare with. ``make
+census-1.3`` now judges release 1.3's targets (area at most 5% above, hold
+cells at most 886 and 1,256, power with no bound): area and the slice's hold
+cells pass, and the top's hold cells fail.
