@@ -134,7 +134,9 @@ Sign-off of the kept layouts, outside a release run:
   emptied the folder). ``levels`` then failed on its own (``--only levels``),
   because the slice's report of that time said FAIL: it failed ``record``,
   since the slice's rows were written only afterwards. The slice's sign-off
-  was run again to give ``levels`` a passing report.
+  was run again (SIGNOFF PASS, 29 checks with ``record`` compared, 1,872 s),
+  and ``--only levels`` of the top then passed. The whole run was still in
+  its ``faults`` check when this record was written, and was stopped there.
 * ``signoff run signoff/mazurka_900.toml --record --only
   bench,size,exceptions,slack,power,ir,routing -j 6``: all seven passed, and
   ``--record --only placement,constrained`` passed both (19 of 19 constrained items). Together they wrote the
