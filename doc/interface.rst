@@ -112,13 +112,16 @@ A command is rejected with a result of status ``BAD`` (no query starts) when
 ``length`` is 0 or above 64, ``count`` is 0 or above ``length``, or
 ``entry`` is 0xFFFF_FFFF. A command for a slot whose query has not yet sent
 the last beat of its result is rejected with status ``BUSY``, and the
-running query is not disturbed. A rejected command's result is queued at once
-and does not wait for the running query.
+running query is not disturbed. A command that is both malformed and for a
+busy slot gets ``BAD``. A command taken on the same edge as the last beat of
+its slot's result starts a new query. A rejected command's result is queued
+at once and does not wait for the running query.
 
 ``qcmd_ready`` is low while any of these holds: the core is in reset, run
 enable is off, the cache tags are being cleared, or a memory BIST run or the
-clearing after it is in progress. It can also be low for a few cycles while
-the command register is full.
+clearing after it is in progress. It is never high in two cycles in a row,
+and a command is taken at most every four cycles. It also stays low while a
+rejected command waits behind four rejected results not yet sent.
 
 Search
 ------
@@ -129,8 +132,9 @@ Merging a set of entries into the queue adds each entry whose ID is not in
 the queue yet, then keeps the first 64.
 
 1. The query's visited filter is cleared. The entry node goes through the
-   filter (it is always new) and its distance is requested as a batch with
-   one ID and seven pads. The returned entry is merged into the empty queue.
+   filter (it is always new) and its distance is requested as a batch of the
+   ID in lane 0 and seven pads. The returned entry is merged into the empty
+   queue.
 2. The query picks the first entry that is not expanded among the first
    min(L, queue length) entries. If there is none, or the query has made
    ``hop_limit`` expansions already, the query ends. Otherwise the pick is
@@ -175,9 +179,9 @@ them.
 Results
 -------
 
-A result is a header beat, then ``n`` entry beats, sent back to back on
-``qres_*`` with no beat of another result between them. Results of different
-queries leave in any order.
+A result is a header beat, then ``n`` entry beats, with no beat of another
+result between them. ``qres_valid`` is low for at least one cycle after each
+beat. Results of different queries leave in any order.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -276,6 +280,7 @@ and, for a write, ``csr_wdata``, and hold them until ``csr_ack`` is high.
 ``csr_rdata`` in that cycle. You then lower ``csr_req`` for at least one
 cycle before the next access. ``csr_addr`` is a word address. Unmapped
 addresses read 0 and ignore writes, and so do writes to read-only registers.
+Bits that the table does not name read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +316,8 @@ addresses read 0 and ignore writes, and so do writes to read-only registers.
      - RO
      - ``clk``
      - 0
-     - Bit 0 a query is active. Bit 1 cache tags are being cleared. Bit 2
+     - Bit 0 a query is active, from the transfer of its command until the
+       last beat of its result. Bit 1 cache tags are being cleared. Bit 2
        BIST running. Bit 3 BIST done since reset. Bit 4 a base write was
        refused. Bit 5 a BIST start was refused. Every write to ``CTRL``
        clears bits 4 and 5, and a BIST start that it refuses sets bit 5
@@ -321,7 +327,7 @@ addresses read 0 and ignore writes, and so do writes to read-only registers.
      - RW
      - ``clk``
      - 0
-     - AXI base bits 31:7 in bits 31:7; bits 6:0 read 0
+     - AXI base bits 31:7 in bits 31:7
    * - 0x07
      - ``BASE_HI``
      - RW
@@ -346,13 +352,14 @@ addresses read 0 and ignore writes, and so do writes to read-only registers.
      - RO, WC
      - ``clk``
      - 0
-     - Batches merged
+     - Batches merged. A marking pass merges no batch and is not counted.
    * - 0x12
      - ``HITS``
      - RO, WC
      - ``clk``
      - 0
-     - Cache lookups that hit
+     - Cache lookups that hit, a lookup that waits for an outstanding read
+       of its node included
    * - 0x13
      - ``MISSES``
      - RO, WC
@@ -376,8 +383,8 @@ addresses read 0 and ignore writes, and so do writes to read-only registers.
      - RO
      - ``clk``
      - 0
-     - Longest merge in cycles, from the first queue read to the last
-       queue write
+     - Longest merge or marking pass in cycles, from the first queue read
+       to the last queue write
 
 Access RO is read-only. WC (new in release 1.1) means that the register
 reads as RO and that a write sets it to zero, whatever the write data. In
@@ -435,17 +442,20 @@ A write to ``BASE_LO`` or ``BASE_HI`` is taken only while no query is active.
 A taken base write clears every cache tag, with ``qcmd_ready`` low, and
 rewriting the same value is the way to drop cached lists after the graph
 changes in memory. A refused write leaves the base as it was and sets
-``STATUS`` bit 4.
+``STATUS`` bit 4. A command and a base write that the core takes in the same
+cycle are both taken, and the query starts after the clearing, with the new
+base.
 
 Run enable off holds ``qcmd_ready`` low. Queries already accepted run to
 completion and send their results.
 
-A BIST start is taken only while run enable is off, no query is active and no
-clearing is in progress. Otherwise it is refused and sets ``STATUS`` bit 5.
-BIST runs a march test over all 22 memories at once. When it ends,
-``BIST_FAIL`` holds the result, every cache tag is cleared, and ``STATUS``
-bit 2 falls and bit 3 rises. ``qcmd_ready`` stays low from the start until
-the clearing is done.
+A BIST start is taken only while run enable is off, no query is active, and
+neither a clearing nor a BIST run is in progress. Otherwise it is refused and
+sets ``STATUS`` bit 5. Run enable is judged as it was before the write, so a
+write of 0x3 with ``RUN`` off starts BIST and sets ``RUN``. BIST runs a march
+test over all 22 memories at once. When it ends, ``BIST_FAIL`` holds the
+result, every cache tag is cleared, and ``STATUS`` bit 2 falls and bit 3
+rises. ``qcmd_ready`` stays low from the start until the clearing is done.
 
 .. list-table:: Memory numbers
    :header-rows: 1

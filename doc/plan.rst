@@ -59,10 +59,11 @@ Only one expansion of a query is in flight. The pick waits until every batch
 of the current expansion has been merged, and the merge that takes the last
 batch marks the next pick as expanded in the row that it writes. An
 expansion that leaves no unvisited neighbor runs a marking pass instead,
-which is a merge with an empty batch. Because the queue keeps the best 64
-distinct entries in (distance, ID) order and the filter is updated in
-neighbor-list order, the result does not depend on the order or latency of
-the returns, and the reference model predicts it exactly.
+which rewrites the queue as a merge does and marks the next pick, but takes
+no batch. Because the queue keeps the best 64 distinct entries in (distance,
+ID) order and the filter is updated in neighbor-list order, the result does
+not depend on the order or latency of the returns, and the reference model
+predicts it exactly.
 
 Units
 -----
@@ -236,9 +237,12 @@ The figure counts every distance accepted on ``dret_*``, padding included,
 over a window in which all 32 queries are active. It holds under these
 conditions of the sustained workload:
 
-* the graph has more nodes than the cache holds
-* the memory network answers within 100 cycles and the dot-product array
-  within 64, both out of order
+* the graph is large enough that most neighbors are new to their query
+  (with random lists, 400 nodes give about 0.67)
+* the memory network answers within 100 cycles, out of order
+* the dot-product array presents each return within 64 cycles of its
+  request, out of order, and sends the returns that ``dret_ready`` holds
+  back in the order they became due
 * ``RETURN_BATCHES`` is at its chosen value
 
 The conditions follow from the merge time. A slice keeps its merger busy only
@@ -502,11 +506,10 @@ Memory BIST
 
 Memory BIST runs a March C- test (ten operations a row) on all 22 memories at
 once. A run takes about 10 x 256 = 2,560 cycles, set by the 256-row macros. It
-is started and read over the register port. A start is accepted only with run
-enable off, no query active and no clearing in progress. Afterwards the cache
-tags and all query state are cleared, and ``qcmd_ready`` stays low from the
-start until that clearing ends. The memory numbers and the registers are given
-in the interface specification, section Register port.
+is started and read over the register port. Afterwards the cache tags and
+all query state are cleared, and ``qcmd_ready`` stays low from the start
+until that clearing ends. The conditions of a start, the memory numbers and
+the registers are given in the interface specification, section Register port.
 
 Power grid
 ----------
