@@ -18,7 +18,7 @@ endef
 define run_eco_layout
 	@mkdir -p $(1)/mazurka/logs $(1)/mazurka/reports
 	@FLOW_LEVEL=mazurka FLOW_BUILD=$(1) FLOW_START=$(TOP)/final.odb FLOW_HOOKS=tools/layout_hooks.tcl \
-	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(or $(3),SS) FLOW_FUNC_SDC=constraints/mazurka_func.sdc \
+	FLOW_THREADS=$(THREADS) FLOW_CORNER=$(or $(3),SS) FLOW_FUNC_SDC=constraints/mazurka_func.sdc FLOW_SHIFT_SDC=constraints/mazurka_shift.sdc \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(1)/mazurka/logs/$(2)$(if $(3),_$(3)).log \
 	  flow/$(2).tcl > /dev/null 2>&1 \
 	  || { tail -30 $(1)/mazurka/logs/$(2)$(if $(3),_$(3)).log; exit 1; }

@@ -24,6 +24,7 @@ define run_layout
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_HOOKS=tools/layout_hooks.tcl FLOW_THREADS=$(THREADS) FLOW_CORNER=$(or $(3),SS) \
 	FLOW_FUNC_SDC=$(FUNC_SDC_$(1)) \
+	FLOW_SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log \
 	  flow/$(2).tcl > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
