@@ -42,7 +42,8 @@ set_load 8 [all_outputs]
 # Port budgets of the shift mode. scan_en is left free, so that the shift
 # paths, the capture paths and the scan-enable tree are all timed. The
 # register port, its reset and scan chain 19, which is the register port's
-# own, count from csr_clk, every other port from clk.
+# own, count from csr_clk, every other port from clk. scan_en counts from
+# both, since it also enables chain 19.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival csr_clk]
@@ -62,3 +63,9 @@ set_input_delay {*}$register_port -max 2000 $register_inputs
 set_input_delay {*}$register_port -min 0 $register_inputs
 set_output_delay {*}$register_port -max 2000 $register_outputs
 set_output_delay {*}$register_port -min 0 $register_outputs
+
+# Give scan_en its budget against csr_clk too. The hold cuts between the two
+# clocks would otherwise leave its paths to the csr_clk scan flops with no hold
+# check at all.
+set_input_delay {*}$register_port -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
