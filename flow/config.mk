@@ -47,3 +47,5 @@ endif
 export SDC_GRADE
 FUNC_SDC_search_slice := constraints/search_slice$(if $(SDC_GRADE),_$(SDC_GRADE))_func.sdc
 FUNC_SDC_mazurka      := constraints/mazurka$(if $(SDC_GRADE),_$(SDC_GRADE))_func.sdc
+SHIFT_SDC_search_slice := constraints/search_slice_shift.sdc
+SHIFT_SDC_mazurka      := constraints/mazurka_shift.sdc

@@ -4,6 +4,7 @@ set level    $::env(FLOW_LEVEL)
 set build    $::env(FLOW_BUILD)/$level
 set platform $::env(PLATFORM_DIR)
 set func_sdc $::env(FLOW_FUNC_SDC)
+set shift_sdc $::env(FLOW_SHIFT_SDC)
 
 set_thread_count $::env(FLOW_THREADS)
 source $::env(FLOW_HOOKS)
@@ -73,7 +74,7 @@ proc open_stage {stage} {
 proc read_modes {} {
   global level
   read_sdc -mode func $::func_sdc
-  read_sdc -mode shift constraints/${level}_shift.sdc
+  read_sdc -mode shift $::shift_sdc
   if {![info exists ::shift_scenes]} {
     foreach kit_corner $::corners {
       define_scene shift_$kit_corner -mode shift -liberty [dict get $::corner_libs $kit_corner]
