@@ -2,6 +2,9 @@
 #
 # Include this file after tools/tools.mk, which gives the simulation command.
 
+# Design description of the RTL that the budget, RTL reset and BIST checks run:
+# a release build gives its patched copy's, whose file names point into the copy
+VERIFY_DESIGN        ?= design.json
 VERIFY_SLICE_NETLIST ?= $(BUILD)/search_slice/final.v
 VERIFY_TOP_NETLIST   ?= $(BUILD)/mazurka/final.v
 VERIFY_OUT           ?= $(BUILD)/verif
@@ -9,10 +12,10 @@ VERIFY_CHECKS        := budgets reset bist scan
 
 # Give each check its command, with the simulator from the tool include
 VERIFY_ENV = SIM="$(SIM_RUN)" THREADS=$(THREADS) BUILD=$(BUILD) VERIFY_OUT=$(VERIFY_OUT)/$(1)
-VERIFY_budgets = $(call VERIFY_ENV,budgets) scripts/verify_budgets.sh
-VERIFY_reset   = $(call VERIFY_ENV,reset) scripts/verify_reset.sh rtl \
+VERIFY_budgets = $(call VERIFY_ENV,budgets) VERIFY_DESIGN=$(VERIFY_DESIGN) scripts/verify_budgets.sh
+VERIFY_reset   = $(call VERIFY_ENV,reset) scripts/verify_reset.sh rtl $(VERIFY_DESIGN) \
                  && $(call VERIFY_ENV,reset) scripts/verify_reset.sh netlist $(VERIFY_SLICE_NETLIST) $(VERIFY_TOP_NETLIST)
-VERIFY_bist    = $(call VERIFY_ENV,bist) scripts/verify_bist.sh $(VERIFY_SLICE_NETLIST) $(VERIFY_TOP_NETLIST)
+VERIFY_bist    = $(call VERIFY_ENV,bist) VERIFY_DESIGN=$(VERIFY_DESIGN) scripts/verify_bist.sh $(VERIFY_SLICE_NETLIST) $(VERIFY_TOP_NETLIST)
 VERIFY_scan    = $(call VERIFY_ENV,scan) scripts/verify_scan.sh $(VERIFY_SLICE_NETLIST) $(VERIFY_TOP_NETLIST)
 
 .PHONY: verify $(addprefix verify-,$(VERIFY_CHECKS))

@@ -58,6 +58,9 @@ grep -q '^module search_slice\b' "$top_netlist" && fail "$top_netlist holds its 
 mkdir -p "$out" || fail "cannot make $out"
 cd "$project" || fail "no project folder"
 
+design=${VERIFY_DESIGN:-design.json}
+[ -f "$design" ] || fail "no design description $design"
+echo "bist: design file $design, for the RTL around the netlists and the bench"
 echo "bist: slice netlist $slice_netlist"
 echo "bist: top netlist $top_netlist"
 "$project/scripts/verify_cells.sh" "$out/cells.v" || fail "no cell models"
@@ -70,14 +73,14 @@ write_list() {
   local modules
   modules=$(grep -h -o -E '^module [A-Za-z_][A-Za-z0-9_]*' "${netlists[@]}" | awk '{print $2}' | sort -u)
   {
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | while read -r file; do
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" | while read -r file; do
       defined=$(grep -h -o -E '^module [A-Za-z_][A-Za-z0-9_]*' "$file" | awk '{print $2}')
       echo "$modules" | grep -qx -F "$defined" || echo "$file"
     done
     printf '%s\n' "${netlists[@]}"
     ls tb/models/*.sv
     echo "$out/cells.v"
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design"
   } > "$list"
 }
 
@@ -85,12 +88,12 @@ write_list "$out/search_slice.f" "$slice_netlist" || fail "cannot write the slic
 write_list "$out/mazurka.f" "$top_netlist" "$slice_netlist" || fail "cannot write the top's file list"
 grep -q 'rtl/slice/search_slice.sv' "$out/search_slice.f" && fail "the slice's RTL is still in its file list"
 grep -q 'rtl/top/mazurka.sv' "$out/mazurka.f" && fail "the top's RTL is still in its file list"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-  || fail "no clock period in design.json"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+  || fail "no clock period in $design"
 
 # Check that the bench takes the expected BIST_FAIL of a named fault
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-  || fail "no bench files in design.json"
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+  || fail "no bench files in $design"
 grep -q 'bist_expect=' $bench_files \
   || fail "the bench ($bench_files) takes no +bist_expect, so a named fault cannot be checked"
 

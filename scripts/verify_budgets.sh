@@ -3,6 +3,13 @@
 #
 # Usage: SIM=<simulation command> scripts/verify_budgets.sh        runs the bench and checks its logs
 #        scripts/verify_budgets.sh LOG...                  checks the given bench logs only
+# VERIFY_DESIGN names the design description whose RTL and bench runs are
+# timed (design.json of the project by default); a relative name is taken
+# from the folder the script is called from. File names inside it are
+# absolute or relative to the project. Its folder is the RTL root: every RTL
+# and bench file that it names must lie in that folder, so that a patched
+# copy of the sources cannot fall back on the project's own RTL. The probe
+# wrapper, the probes and the memory models are the project's tb/.
 
 set -u
 
@@ -20,15 +27,36 @@ out=${VERIFY_OUT:-$project/build/verif/budgets}
 cells=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
 threads=${THREADS:-4}
 
-# Run every bench run of design.json inside the probe wrapper
+# Run every bench run of the design description inside the probe wrapper
 if [ $# -eq 0 ]; then
+  design=$(realpath -e "${VERIFY_DESIGN:-$project/design.json}" 2>/dev/null) \
+    || fail "no design description ${VERIFY_DESIGN:-$project/design.json}"
+  rtl_root=$(dirname "$design")
+  echo "budgets: design file $design, RTL root $rtl_root"
   [ -n "${SIM:-}" ] || fail "SIM names no simulation command"
   command -v "${SIM%% *}" > /dev/null || fail "simulation command ${SIM%% *} not found"
   mkdir -p "$out" || fail "cannot make $out"
   cd "$project" || fail "no project folder"
 
+  # The RTL and the bench of the design description, each inside the RTL root
+  python3 - "$design" "$project" > "$out/design_files.txt" <<'PYTHON' || fail "cannot read the files of $design"
+import json, os, sys
+path, project = sys.argv[1], sys.argv[2]
+design = json.load(open(path))
+root = os.path.dirname(path)
+names = design["files"] + design["bench"]["files"]
+if not design["files"] or not design["bench"]["files"]:
+    sys.exit(f"{path} names no RTL or no bench file")
+for name in names:
+    file = os.path.realpath(os.path.join(project, name))
+    if os.path.commonpath([file, root]) != root:
+        sys.exit(f"{path} names {file}, outside the RTL root {root}")
+    print(file)
+PYTHON
+  echo "budgets: $(wc -l < "$out/design_files.txt") RTL and bench files of the design file, probes and models from $project/tb"
+
   {
-    python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' || exit 1
+    cat "$out/design_files.txt"
     ls tb/models/*.sv
     echo "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
     echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -39,10 +67,10 @@ if [ $# -eq 0 ]; then
     [ -f "$file" ] || fail "missing $file"
   done < "$out/files.f"
 
-  period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-    || fail "no clock period in design.json"
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-  [ ${#runs[@]} -gt 0 ] || fail "design.json lists no bench run"
+  period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+    || fail "no clock period in $design"
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+  [ ${#runs[@]} -gt 0 ] || fail "$design lists no bench run"
 
   logs=()
   for run in "${runs[@]}"; do
@@ -56,6 +84,7 @@ if [ $# -eq 0 ]; then
     logs+=("$log")
   done
 else
+  echo "budgets: the given logs only, no design file or RTL root"
   logs=("$@")
 fi
 

@@ -1,9 +1,15 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of the top
 #
-# Usage: SIM=<simulation command> scripts/verify_reset.sh rtl [RTL_ROOT]
+# Usage: SIM=<simulation command> scripts/verify_reset.sh rtl [DESIGN_JSON]
 #        SIM=<simulation command> scripts/verify_reset.sh netlist SLICE_NETLIST TOP_NETLIST
-# RTL_ROOT holds design.json and the RTL that it names (default: the project).
+# DESIGN_JSON is the design description whose RTL is simulated (by default
+# VERIFY_DESIGN, else design.json of the project); a relative name is taken
+# from the folder the script is called from. File names inside it are
+# absolute or relative to the project. Its folder is the RTL root: every RTL
+# file that it names must lie in that folder, so that a patched copy of the
+# sources cannot fall back on the project's own RTL. The bench and the memory
+# models are the project's tb/.
 
 set -u
 
@@ -18,21 +24,48 @@ threads=${THREADS:-4}
 cells=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
 view=${1:-}
 
+# Say first what is simulated: the design file and RTL root, or the netlists
+case "$view" in
+  rtl)
+    [ $# -le 2 ] || fail "usage: verify_reset.sh rtl [DESIGN_JSON]"
+    design=$(realpath -e "${2:-${VERIFY_DESIGN:-$project/design.json}}" 2>/dev/null) \
+      || fail "no design description ${2:-${VERIFY_DESIGN:-$project/design.json}}"
+    rtl_root=$(dirname "$design")
+    echo "reset: design file $design, RTL root $rtl_root"
+    ;;
+  netlist)
+    echo "reset: netlists only, no design file or RTL root"
+    ;;
+esac
+
 [ -n "${SIM:-}" ] || fail "SIM names no simulation command"
 command -v "${SIM%% *}" > /dev/null || fail "simulation command ${SIM%% *} not found"
 cd "$project" || fail "no project folder"
 
 case "$view" in
   rtl)
-    rtl_root=$(cd "${2:-$project}" 2>/dev/null && pwd) || fail "no folder ${2:-}"
-    [ -f "$rtl_root/design.json" ] || fail "no design.json in $rtl_root"
     out=${VERIFY_OUT:-$project/build/verif/reset}/rtl
     mkdir -p "$out" || fail "cannot make $out"
-    echo "reset: RTL of $rtl_root/design.json"
+
+    # The RTL of the design description, each file inside the RTL root
+    python3 - "$design" "$project" > "$out/design_files.txt" <<'PYTHON' || fail "cannot read the RTL of $design"
+import json, os, sys
+path, project = sys.argv[1], sys.argv[2]
+design = json.load(open(path))
+root = os.path.dirname(path)
+if not design["files"]:
+    sys.exit(f"{path} names no RTL file")
+for name in design["files"]:
+    file = os.path.realpath(os.path.join(project, name))
+    if os.path.commonpath([file, root]) != root:
+        sys.exit(f"{path} names {file}, outside the RTL root {root}")
+    print(file)
+PYTHON
+    echo "reset: $(wc -l < "$out/design_files.txt") RTL files of the design file, bench and models from $project/tb"
 
     # List the RTL, the memory models and the clock gate cell that the RTL instantiates
     {
-      python3 -c 'import json, sys; [print(sys.argv[1] + "/" + name) for name in json.load(open(sys.argv[1] + "/design.json"))["files"]]' "$rtl_root" || exit 1
+      cat "$out/design_files.txt"
       ls tb/models/*.sv
       echo "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
       echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -58,7 +91,7 @@ case "$view" in
     } > "$out/files.f" || fail "cannot write the file list"
     ;;
   *)
-    fail "usage: verify_reset.sh rtl [RTL_ROOT] | netlist SLICE_NETLIST TOP_NETLIST"
+    fail "usage: verify_reset.sh rtl [DESIGN_JSON] | netlist SLICE_NETLIST TOP_NETLIST"
     ;;
 esac
 while read -r file; do
