@@ -30,7 +30,7 @@ $(BUILD)/%.inputs: FORCE
 
 # Settings of a later release, which the builds of earlier ones never read
 export FLOW_RELEASE
-release_settings = $(if $(FLOW_RELEASE),flow/$(1)/release-$(FLOW_RELEASE).tcl)
+release_settings = $(if $(FLOW_SETTINGS),flow/$(1)/release-$(FLOW_SETTINGS).tcl)
 
 # Slice: synthesis, then each layout stage reads the database of the one before
 SLICE := $(BUILD)/search_slice
@@ -174,40 +174,22 @@ $(TOP)/mazurka_slow.lib $(TOP)/mazurka_typical.lib $(TOP)/mazurka_fast.lib: $(TO
 
 top-route: $(TOP)/final.odb $(TOP)/final.gds
 
-# Release 1.1: the counter-clear ECO on the routed top of release 1.0
-include tools/eco.mk
-include flow/counter_clear.mk
-
-# Releases 1.2 and 1.3 synthesize the patched sources, which are written first
-ifneq ($(filter 1.2 1.3,$(FLOW_RELEASE)),)
+# Releases 1.2 to 1.4 synthesize patched copies of the sources, which are
+# written first
+include flow/sources.mk
+ifneq ($(filter 1.2 1.3 1.4,$(FLOW_RELEASE)),)
 $(SLICE)/synth.inputs $(TOP)/synth.inputs: $(RELEASE_SRC)/design.json
 endif
 
-# Release 1.2 in a build folder of its own: make r12-TARGET runs TARGET there,
-# and make r12 R12_GOALS="FILES" builds files named inside that folder
-R12 := $(BUILD)/r12
-R12_GOALS ?= slice-route top-route
-.PHONY: r12
-r12: eco-sources
-	@$(MAKE) --no-print-directory BUILD=$(R12) FLOW_RELEASE=1.2 RELEASE_SRC=$(ECO_SRC) $(R12_GOALS)
-r12-%: eco-sources
-	@$(MAKE) --no-print-directory BUILD=$(R12) FLOW_RELEASE=1.2 RELEASE_SRC=$(ECO_SRC) $*
-
-# Release 1.3, the 900 MHz speed grade, in a build folder of its own: make
-# r13-TARGET runs TARGET there, and make r13 R13_GOALS="FILES" builds files
-# named inside that folder
-R13 := $(BUILD)/r13
-R13_GOALS ?= slice-route top-route
-.PHONY: r13
-r13: eco-sources
-	@$(MAKE) --no-print-directory BUILD=$(R13) FLOW_RELEASE=1.3 RELEASE_SRC=$(ECO_SRC) $(R13_GOALS)
-r13-%: eco-sources
-	@$(MAKE) --no-print-directory BUILD=$(R13) FLOW_RELEASE=1.3 RELEASE_SRC=$(ECO_SRC) $*
-
-# Pin places of release 1.1's top, which release 1.2 keeps, written again
-# from release 1.1's abstract
-pin-places: $(ECO_TOP)/mazurka.lef
-	$(PYTHON_EXE) scripts/pin_places.py $< > flow/mazurka/pin_places_1.1.txt
+# Release 1.4 in a build folder of its own: make r14-TARGET runs TARGET there,
+# and make r14 R14_GOALS="FILES" builds files named inside that folder
+R14 := $(BUILD)/r14
+R14_GOALS ?= slice-route top-route
+.PHONY: r14
+r14: rr-sources
+	@$(MAKE) --no-print-directory BUILD=$(R14) FLOW_RELEASE=1.4 RELEASE_SRC=$(RR_SRC) $(R14_GOALS)
+r14-%: rr-sources
+	@$(MAKE) --no-print-directory BUILD=$(R14) FLOW_RELEASE=1.4 RELEASE_SRC=$(RR_SRC) $*
 
 # Bump map for the top's outline, written again only when the outline changes
 bump-map: $(TOP)/floorplan.odb
@@ -240,11 +222,10 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := search_slice mazurka
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-# The views come from release 1.3's build folder, the 900 MHz grade, unless
-# HANDOFF_RELEASE_BUILD and HANDOFF_GRADE name another release (build/r12 and
-# an empty grade for release 1.2)
-HANDOFF_RELEASE_BUILD ?= $(R13)
-HANDOFF_GRADE         ?= 900
+# The views come from release 1.4's build folder, unless
+# HANDOFF_RELEASE_BUILD and HANDOFF_GRADE name another build and speed grade
+HANDOFF_RELEASE_BUILD ?= $(R14)
+HANDOFF_GRADE         ?=
 HR := $(HANDOFF_RELEASE_BUILD)
 VIEWS_search_slice := $(HR)/search_slice/final.gds $(HR)/search_slice/search_slice.lef \
   $(HR)/search_slice/search_slice_slow.lib $(HR)/search_slice/search_slice_typical.lib \
@@ -310,12 +291,12 @@ handoff-check:
 	done; exit $$failed
 
 # Flat timing of both levels, each mode and corner in a session of its own,
-# on the top after the ECO unless FLAT_ROOT names another build folder
+# on release 1.4 unless FLAT_ROOT names another build folder
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 .PHONY: flat
-FLAT_ROOT ?= $(ECO)
+FLAT_ROOT ?= $(R14)
 FLAT_GRADE ?=
-flat: $(SLICE)/final.odb $(FLAT_ROOT)/mazurka/final.odb
+flat: $(FLAT_ROOT)/search_slice/final.odb $(FLAT_ROOT)/mazurka/final.odb
 	@mkdir -p $(BUILD)/flat; failed=0; \
 	for run in $(FLAT_RUNS); do \
 	  FLAT_BUILD=$(FLAT_ROOT) FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} SDC_GRADE=$(FLAT_GRADE) \
@@ -323,29 +304,6 @@ flat: $(SLICE)/final.odb $(FLAT_ROOT)/mazurka/final.odb
 	  grep -E '^flat:' $(BUILD)/flat/$$run.log || { echo "flat: $$run gave no result, see $(BUILD)/flat/$$run.log"; failed=1; }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "flat: failed"; exit 1; fi
-
-# Timing of a build's final layouts at the 900 MHz grade's clock, by class
-# of path: setup at SS and hold at FF of each level and flat, side by side,
-# then each slice pin's share of the top and of the slice, seen flat
-CLASSES_ROOT ?= $(R13)
-CLASSES_OUT  ?= $(BUILD)/classes
-CLASSES_RUNS := search_slice-SS-max search_slice-FF-min mazurka-SS-max mazurka-FF-min flat-SS-max flat-FF-min
-.PHONY: classes
-classes:
-	@mkdir -p $(CLASSES_OUT); failed=0; \
-	for run in $(CLASSES_RUNS); do \
-	  level=$${run%%-*}; rest=$${run#*-}; \
-	  sdc=constraints/mazurka_900_func.sdc; [ $$level = search_slice ] && sdc=constraints/search_slice_900_func.sdc; \
-	  near=150; [ $${rest#*-} = min ] && near=25; \
-	  TC_LEVEL=$$level TC_BUILD=$(CLASSES_ROOT) TC_CORNER=$${rest%-*} TC_DELAY=$${rest#*-} TC_SDC=$$sdc TC_NEAR=$$near \
-	    $(LAYOUT_TOOL) -exit -no_splash -threads 2 scripts/timing_classes.tcl > $(CLASSES_OUT)/$$run.log 2>&1 & \
-	done; wait; \
-	BOUNDARY_BUILD=$(CLASSES_ROOT) BOUNDARY_CORNER=SS BOUNDARY_SDC=constraints/mazurka_900_func.sdc \
-	  $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/boundary_budgets.tcl > $(CLASSES_OUT)/boundary-SS.log 2>&1; \
-	for run in $(CLASSES_RUNS) boundary-SS; do \
-	  grep -qE '^(classes|boundary): (.* wns |out )' $(CLASSES_OUT)/$$run.log || { echo "classes: $$run gave no result, see $(CLASSES_OUT)/$$run.log"; failed=1; }; \
-	  grep -E '^(classes|boundary):' $(CLASSES_OUT)/$$run.log; \
-	done; exit $$failed
 
 # Hold cells of each level by the class of path that they pad, in both modes
 # at the fast corner, which sets hold
@@ -361,216 +319,114 @@ hold-census: $(SLICE)/final.odb $(TOP)/final.odb
 	  grep -E '^census:' $(BUILD)/census/$$run.log; \
 	done; exit $$failed
 
-# Drop of each slice placement, from the slice's sign-off run and the top's
-# after the ECO (DROP_TOP=build/signoff/mazurka for release 1.0's top)
+# Worst scan_en paths to the registers of each clock of the top, in shift mode
+# at FF, on its final layout
+.PHONY: scan-enable
+scan-enable: $(TOP)/final.odb
+	@mkdir -p $(BUILD)/flow
+	@SCAN_LEVEL=mazurka SCAN_CORNER=FF SCAN_BUILD=$(BUILD) \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/scan_enable_paths.tcl > $(BUILD)/flow/scan_enable.log 2>&1 \
+	  || { tail -5 $(BUILD)/flow/scan_enable.log; echo "scan-enable: failed, see $(BUILD)/flow/scan_enable.log"; exit 1; }
+	@grep -E '^scan_en:' $(BUILD)/flow/scan_enable.log
+
+# Drop of each slice placement, from the sign-off runs of release 1.4
 .PHONY: drop
-DROP_SLICE ?= $(BUILD)/signoff/search_slice
-DROP_TOP   ?= $(BUILD)/signoff/mazurka_counter_clear
+DROP_SLICE ?= $(BUILD)/signoff/search_slice_1.4
+DROP_TOP   ?= $(BUILD)/signoff/mazurka_1.4
 DROP_LIMITS ?= signoff/mazurka.limits.toml
 drop:
 	tclsh scripts/placement_drop.tcl $(DROP_SLICE) $(DROP_TOP) $(DROP_LIMITS)
 
-# Whole sign-off of release 1.3, the 900 MHz grade: releases 1.0, 1.1 and
-# 1.2 rebuilt and compared with their recorded files, both levels of release
-# 1.3 built to GDS and signed off, the top's abstract compared with release
-# 1.2's, then flat timing at the grade's clock, the floorplan checks, the drop
-# of each placement, the project's own checks on release 1.3's netlists, the
-# hold census and the area and power census against release 1.2's. The
-# slice's sign-off runs beside the top's layout. It goes on past a failure
-# and lists what failed. SIGNOFF_RELEASE and SIGNOFF_HANDOFF work as for
-# release 1.2 below.
-R13_SIGNOFF := $(BUILD)/signoff
+# Whole sign-off of release 1.4: release 1.2 rebuilt at its own commit and
+# compared with its recorded files, both levels of release 1.4 built to GDS
+# and signed off, the top's abstract compared with release 1.2's, then flat
+# timing, the floorplan checks, the drop of each placement, the project's own
+# checks on release 1.4's sources and netlists, the hold census and the area
+# and power census against release 1.2's. The slice's sign-off runs beside
+# the top's layout. It goes on past a failure and lists what failed.
+#
+# SIGNOFF_RELEASE=1 makes both sign-off runs release runs (--release: the
+# release bars, with the lock judged and nothing open), so that a release run
+# judges each level once. SIGNOFF_HANDOFF=1 writes the hand-off views and
+# checks them beside the top's sign-off.
+RELEASE_1.2_COMMIT := 7aa39da34f3a7ace16b69362ea12b7d96967872b
+REFERENCE          := $(BUILD)/reference
+REFERENCE_THREADS  := 8
+SLICE_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS   ?= 11
+SIGNOFF_RELEASE    ?=
+SIGNOFF_HANDOFF    ?=
+R14_SIGNOFF := $(BUILD)/signoff
+CENSUS := $(BUILD)/census
+SIGNOFF_FLAGS := $(if $(SIGNOFF_RELEASE),--release)
+.PHONY: signoff reference abstract census
 signoff:
 	@failed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
 	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
 	  else echo "signoff: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
-	step release-1.1 $(MAKE) --no-print-directory release-1.1; \
-	step release-1.2 $(MAKE) --no-print-directory release-1.2; \
-	step slice-layout $(MAKE) --no-print-directory r13 R13_GOALS=slice-route; \
-	mkdir -p $(R13_SIGNOFF); rm -f $(R13_SIGNOFF)/slice.failed; \
-	( step slice-signoff signoff run signoff/search_slice_900.toml $(R12_SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) --out $(R13_SIGNOFF)/search_slice_900 \
-	    || echo slice-signoff > $(R13_SIGNOFF)/slice.failed ) & slice_run=$$!; \
-	step top-layout $(MAKE) --no-print-directory r13 R13_GOALS="top-route $(R13)/mazurka/mazurka.lef"; \
-	step abstract $(MAKE) --no-print-directory abstract-1.3; \
-	wait $$slice_run; if [ -f $(R13_SIGNOFF)/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
-	rm -f $(R13_SIGNOFF)/handoff.failed; handoff_run=""; \
+	step reference $(MAKE) --no-print-directory reference; \
+	step slice-layout $(MAKE) --no-print-directory r14 R14_GOALS=slice-route; \
+	mkdir -p $(R14_SIGNOFF); rm -f $(R14_SIGNOFF)/slice.failed; \
+	( step slice-signoff signoff run signoff/search_slice_1.4.toml $(SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) --out $(R14_SIGNOFF)/search_slice_1.4 \
+	    || echo slice-signoff > $(R14_SIGNOFF)/slice.failed ) & slice_run=$$!; \
+	step top-layout $(MAKE) --no-print-directory r14 R14_GOALS="top-route $(R14)/mazurka/mazurka.lef"; \
+	step abstract $(MAKE) --no-print-directory abstract; \
+	wait $$slice_run; if [ -f $(R14_SIGNOFF)/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
+	rm -f $(R14_SIGNOFF)/handoff.failed; handoff_run=""; \
 	if [ -n "$(SIGNOFF_HANDOFF)" ]; then \
-	  ( step handoff $(MAKE) --no-print-directory handoff THREADS=2 || echo handoff >> $(R13_SIGNOFF)/handoff.failed; \
-	    step handoff-check $(MAKE) --no-print-directory handoff-check THREADS=2 HANDOFF_JOBS=2 || echo handoff-check >> $(R13_SIGNOFF)/handoff.failed ) & \
+	  ( step handoff $(MAKE) --no-print-directory handoff THREADS=2 || echo handoff >> $(R14_SIGNOFF)/handoff.failed; \
+	    step handoff-check $(MAKE) --no-print-directory handoff-check THREADS=2 HANDOFF_JOBS=2 || echo handoff-check >> $(R14_SIGNOFF)/handoff.failed ) & \
 	  handoff_run=$$!; \
 	fi; \
-	step top-signoff signoff run signoff/mazurka_900.toml $(R12_SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(R13_SIGNOFF)/mazurka_900; \
+	step top-signoff signoff run signoff/mazurka_1.4.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(R14_SIGNOFF)/mazurka_1.4; \
 	if [ -n "$$handoff_run" ]; then wait $$handoff_run; fi; \
-	if [ -f $(R13_SIGNOFF)/handoff.failed ]; then failed="$$failed $$(cat $(R13_SIGNOFF)/handoff.failed | tr '\n' ' ')"; fi; \
-	step flat $(MAKE) --no-print-directory flat FLAT_ROOT=$(R13) FLAT_GRADE=900; \
-	step slice-check $(MAKE) --no-print-directory r13 R13_GOALS=final-check-search_slice; \
-	step top-check $(MAKE) --no-print-directory r13 R13_GOALS=final-check-mazurka; \
-	step drop $(MAKE) --no-print-directory drop DROP_SLICE=$(R13_SIGNOFF)/search_slice_900 DROP_TOP=$(R13_SIGNOFF)/mazurka_900 \
-	  DROP_LIMITS=signoff/mazurka_900.limits.toml; \
-	step verify $(MAKE) --no-print-directory r13 R13_GOALS=verify; \
-	step verify-counter-clear $(MAKE) --no-print-directory verify-counter-clear CLEAR_NETLIST=$(R13)/mazurka/final.v; \
-	step hold-census $(MAKE) --no-print-directory r13 R13_GOALS=hold-census; \
-	step census $(MAKE) --no-print-directory census-1.3; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
-
-# The top of release 1.3 keeps release 1.2's abstract
-.PHONY: abstract-1.3 census-1.3
-abstract-1.3: $(R12)/mazurka/mazurka.lef $(R13)/mazurka/mazurka.lef
-	@sha256sum $^
-	@cmp $^ && echo "abstract: the top's LEF of release 1.3 equals release 1.2's"
-
-# Area, power and hold cells of release 1.3 against release 1.2's census,
-# from the sign-off runs of release 1.3
-census-1.3:
-	@mkdir -p $(CENSUS)
-	$(PYTHON_EXE) scripts/breakdown.py table --level search_slice \
-	  --instances $(R13_SIGNOFF)/search_slice_900/power/instances.tsv --report $(R13_SIGNOFF)/search_slice_900/report.json \
-	  --netlist $(R13)/search_slice/final.v --run release-1.3 -o $(CENSUS)/search_slice-release-1.3.json
-	$(PYTHON_EXE) scripts/breakdown.py table --level mazurka_900 \
-	  --instances $(R13_SIGNOFF)/mazurka_900/power/instances.tsv --report $(R13_SIGNOFF)/mazurka_900/report.json \
-	  --partition $(R13_SIGNOFF)/search_slice_900/report.json --netlist $(R13)/mazurka/final.v \
-	  --liberty $(R13)/search_slice/search_slice_typical.lib --run release-1.3 -o $(CENSUS)/mazurka-release-1.3.json
-	$(PYTHON_EXE) scripts/breakdown.py compare \
-	  --before runs/census/search_slice-release-1.2.json runs/census/mazurka-release-1.2.json \
-	  --after $(CENSUS)/search_slice-release-1.3.json $(CENSUS)/mazurka-release-1.3.json \
-	  --area-pct -5 --no-power-target --hold-slice 886 --hold-top 1256
-
-# Whole sign-off of release 1.2: releases 1.0 and 1.1 rebuilt and compared
-# with their recorded files, both levels of release 1.2 built to GDS and
-# signed off, the top's abstract compared with release 1.1's, then flat
-# timing, the floorplan checks, the drop of each placement, the project's own
-# checks on release 1.2's netlists, the hold census and the area and power
-# census against release 1.1's. The slice's sign-off runs beside the top's
-# layout. It goes on past a failure and lists what failed.
-#
-# SIGNOFF_RELEASE=1 makes both sign-off runs release runs (--release: the
-# release bars, with the lock judged and nothing open), so that a release run
-# judges each level once. SIGNOFF_HANDOFF=1 writes the hand-off views and
-# checks them beside the top's sign-off, which spends its first hour or so in
-# drc, before its faults compile their benches.
-SLICE_SIGNOFF_JOBS ?= 4
-TOP_SIGNOFF_JOBS   ?= 11
-SIGNOFF_RELEASE    ?=
-SIGNOFF_HANDOFF    ?=
-R12_SIGNOFF := $(BUILD)/signoff
-CENSUS := $(BUILD)/census
-R12_SIGNOFF_FLAGS := $(if $(SIGNOFF_RELEASE),--release)
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0-top release-1.0 release-1.1 release-1.0-files release-1.1-files abstract-1.2
-signoff-1.2:
-	@failed=""; \
-	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
-	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
-	  else echo "signoff: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
-	step release-1.1 $(MAKE) --no-print-directory release-1.1; \
-	step slice-layout $(MAKE) --no-print-directory r12 R12_GOALS=slice-route; \
-	mkdir -p $(R12_SIGNOFF); rm -f $(R12_SIGNOFF)/slice.failed; \
-	( step slice-signoff signoff run signoff/search_slice_1.2.toml $(R12_SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) --out $(R12_SIGNOFF)/search_slice_1.2 \
-	    || echo slice-signoff > $(R12_SIGNOFF)/slice.failed ) & slice_run=$$!; \
-	step top-layout $(MAKE) --no-print-directory r12 R12_GOALS="top-route $(R12)/mazurka/mazurka.lef"; \
-	step abstract $(MAKE) --no-print-directory abstract-1.2; \
-	wait $$slice_run; if [ -f $(R12_SIGNOFF)/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
-	rm -f $(R12_SIGNOFF)/handoff.failed; handoff_run=""; \
-	if [ -n "$(SIGNOFF_HANDOFF)" ]; then \
-	  ( step handoff $(MAKE) --no-print-directory handoff THREADS=2 || echo handoff >> $(R12_SIGNOFF)/handoff.failed; \
-	    step handoff-check $(MAKE) --no-print-directory handoff-check THREADS=2 HANDOFF_JOBS=2 || echo handoff-check >> $(R12_SIGNOFF)/handoff.failed ) & \
-	  handoff_run=$$!; \
-	fi; \
-	step top-signoff signoff run signoff/mazurka_1.2.toml $(R12_SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(R12_SIGNOFF)/mazurka_1.2; \
-	if [ -n "$$handoff_run" ]; then wait $$handoff_run; fi; \
-	if [ -f $(R12_SIGNOFF)/handoff.failed ]; then failed="$$failed $$(cat $(R12_SIGNOFF)/handoff.failed | tr '\n' ' ')"; fi; \
-	step flat $(MAKE) --no-print-directory flat FLAT_ROOT=$(R12); \
-	step slice-check $(MAKE) --no-print-directory r12 R12_GOALS=final-check-search_slice; \
-	step top-check $(MAKE) --no-print-directory r12 R12_GOALS=final-check-mazurka; \
-	step drop $(MAKE) --no-print-directory drop DROP_SLICE=$(R12_SIGNOFF)/search_slice_1.2 DROP_TOP=$(R12_SIGNOFF)/mazurka_1.2; \
-	step verify $(MAKE) --no-print-directory r12 R12_GOALS=verify; \
-	step verify-counter-clear $(MAKE) --no-print-directory verify-counter-clear CLEAR_NETLIST=$(R12)/mazurka/final.v; \
-	step hold-census $(MAKE) --no-print-directory r12 R12_GOALS=hold-census; \
+	if [ -f $(R14_SIGNOFF)/handoff.failed ]; then failed="$$failed $$(cat $(R14_SIGNOFF)/handoff.failed | tr '\n' ' ')"; fi; \
+	step flat $(MAKE) --no-print-directory flat; \
+	step slice-check $(MAKE) --no-print-directory r14 R14_GOALS=final-check-search_slice; \
+	step top-check $(MAKE) --no-print-directory r14 R14_GOALS=final-check-mazurka; \
+	step drop $(MAKE) --no-print-directory drop; \
+	step verify $(MAKE) --no-print-directory r14 R14_GOALS=verify VERIFY_DESIGN=$(RR_SRC)/design.json; \
+	step verify-counter-clear $(MAKE) --no-print-directory verify-counter-clear; \
+	step hold-census $(MAKE) --no-print-directory r14 R14_GOALS=hold-census; \
 	step census $(MAKE) --no-print-directory census; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The top of release 1.2 keeps release 1.1's abstract
-abstract-1.2: $(ECO_TOP)/mazurka.lef $(R12)/mazurka/mazurka.lef
-	@sha256sum $^
-	@cmp $^ && echo "abstract: the top's LEF of release 1.2 equals release 1.1's"
+# Release 1.2 rebuilt at its own commit and compared with its recorded files,
+# at the thread count that they were recorded at. Its top is the start of
+# release 1.4's [frozen] table.
+reference:
+	scripts/build_at.sh $(RELEASE_1.2_COMMIT) $(REFERENCE) release-1.2 THREADS=$(REFERENCE_THREADS)
 
-# Area, power and hold cells of release 1.2 against release 1.1's census,
-# from the sign-off runs of release 1.2
+# The top of release 1.4 keeps release 1.2's abstract
+abstract: $(REFERENCE)/r12/mazurka/mazurka.lef $(R14)/mazurka/mazurka.lef
+	@sha256sum $^
+	@cmp $^ && echo "abstract: the top's LEF of release 1.4 equals release 1.2's"
+
+# Area, power and hold cells of release 1.4 against release 1.2's census,
+# from the sign-off runs of release 1.4: area at most 5% above, power
+# reported with no bound, and release 1.2's hold targets
 census:
 	@mkdir -p $(CENSUS)
 	$(PYTHON_EXE) scripts/breakdown.py table --level search_slice \
-	  --instances $(R12_SIGNOFF)/search_slice_1.2/power/instances.tsv --report $(R12_SIGNOFF)/search_slice_1.2/report.json \
-	  --netlist $(R12)/search_slice/final.v --run release-1.2 -o $(CENSUS)/search_slice-release-1.2.json
-	$(PYTHON_EXE) scripts/breakdown.py table --level mazurka_1.2 \
-	  --instances $(R12_SIGNOFF)/mazurka_1.2/power/instances.tsv --report $(R12_SIGNOFF)/mazurka_1.2/report.json \
-	  --partition $(R12_SIGNOFF)/search_slice_1.2/report.json --netlist $(R12)/mazurka/final.v \
-	  --liberty $(R12)/search_slice/search_slice_typical.lib --run release-1.2 -o $(CENSUS)/mazurka-release-1.2.json
+	  --instances $(R14_SIGNOFF)/search_slice_1.4/power/instances.tsv --report $(R14_SIGNOFF)/search_slice_1.4/report.json \
+	  --netlist $(R14)/search_slice/final.v --run release-1.4 -o $(CENSUS)/search_slice-release-1.4.json
+	$(PYTHON_EXE) scripts/breakdown.py table --level mazurka_1.4 \
+	  --instances $(R14_SIGNOFF)/mazurka_1.4/power/instances.tsv --report $(R14_SIGNOFF)/mazurka_1.4/report.json \
+	  --partition $(R14_SIGNOFF)/search_slice_1.4/report.json --netlist $(R14)/mazurka/final.v \
+	  --liberty $(R14)/search_slice/search_slice_typical.lib --run release-1.4 -o $(CENSUS)/mazurka-release-1.4.json
 	$(PYTHON_EXE) scripts/breakdown.py compare \
-	  --before runs/census/search_slice-release-1.1.json runs/census/mazurka_counter_clear-release-1.1.json \
-	  --after $(CENSUS)/search_slice-release-1.2.json $(CENSUS)/mazurka-release-1.2.json
-
-# Releases 1.0 and 1.1 rebuilt and compared with their recorded files
-release-1.0: slice-route top-route $(TOP)/mazurka.lef
-	@$(MAKE) --no-print-directory release-1.0-files
-release-1.1: release-1.0 eco-route $(ECO_TOP)/mazurka.lef
-	@$(MAKE) --no-print-directory release-1.1-files
-
-# Whole sign-off of release 1.1: both levels of release 1.0 rebuilt, the
-# counter-clear ECO on the top, sign-off of the slice and of the top after the
-# ECO, then flat timing, the floorplan checks, the drop of each placement and
-# the project's own checks on the ECO's layout
-signoff-1.1:
-	@failed=""; \
-	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
-	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
-	  else echo "signoff: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
-	step slice-layout $(MAKE) --no-print-directory slice-route; \
-	mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/slice.failed; \
-	( step slice-signoff signoff run signoff/search_slice.toml -j $(SLICE_SIGNOFF_JOBS) --out $(BUILD)/signoff/search_slice \
-	    || echo slice-signoff > $(BUILD)/signoff/slice.failed ) & slice_run=$$!; \
-	step top-layout $(MAKE) --no-print-directory top-route $(TOP)/mazurka.lef; \
-	step release-1.0-files $(MAKE) --no-print-directory release-1.0-files; \
-	step eco-layout $(MAKE) --no-print-directory eco-route $(ECO_TOP)/mazurka.lef; \
-	step release-1.1-files $(MAKE) --no-print-directory release-1.1-files; \
-	wait $$slice_run; if [ -f $(BUILD)/signoff/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
-	step top-signoff signoff run signoff/mazurka_counter_clear.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/mazurka_counter_clear; \
-	step flat $(MAKE) --no-print-directory flat; \
-	step slice-check $(MAKE) --no-print-directory final-check-search_slice; \
-	step top-check $(MAKE) --no-print-directory final-check-mazurka-eco; \
-	step drop $(MAKE) --no-print-directory drop; \
-	step verify $(MAKE) --no-print-directory verify VERIFY_TOP_NETLIST=$(ECO_TOP)/final.v; \
-	step verify-counter-clear $(MAKE) --no-print-directory verify-counter-clear; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
-
-# Sign-off of release 1.0's top, which the ECO leaves as it was built
-signoff-1.0-top: $(TOP)/final.odb $(TOP)/final.gds
-	signoff run signoff/mazurka.toml --out $(BUILD)/signoff/mazurka
-
-# The rebuilt netlists and DEF files of releases 1.0 and 1.1 against theirs
-# Release 1.2 rebuilt in its own folder and compared with its recorded files
-.PHONY: release-1.2 release-1.2-files
-release-1.2:
-	@$(MAKE) --no-print-directory r12 R12_GOALS="slice-route top-route $(R12)/mazurka/mazurka.lef"
-	@$(MAKE) --no-print-directory release-1.2-files
-release-1.2-files:
-	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.2.sha256
-
-release-1.0-files: $(SLICE)/final.odb $(TOP)/final.odb
-	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.0.sha256
-release-1.1-files: $(ECO_TOP)/final.odb
-	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.1.sha256
+	  --before runs/census/search_slice-release-1.2.json runs/census/mazurka-release-1.2.json \
+	  --after $(CENSUS)/search_slice-release-1.4.json $(CENSUS)/mazurka-release-1.4.json \
+	  --area-pct -5 --no-power-target
 
 # Floorplan and scan targets on a level's final layout
-.PHONY: final-check-search_slice final-check-mazurka final-check-mazurka-eco
+.PHONY: final-check-search_slice final-check-mazurka
 final-check-search_slice: $(SLICE)/final.odb
 	$(call check_level,search_slice,$(SLICE)/final.def)
 final-check-mazurka: $(TOP)/final.odb
 	$(call check_level,mazurka,$(TOP)/final.def)
-final-check-mazurka-eco: $(ECO_TOP)/final.odb
-	$(call check_level,mazurka,$(ECO_TOP)/final.def)
 
 # Pictures of the placed levels, without the supply straps
 SLICE_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -583,29 +439,13 @@ picture: $(SLICE)/detail_place.odb $(TOP)/detail_place.odb
 	$(call draw_level,search_slice,$(SLICE)/placed.def,$(BUILD)/search_slice_placed.png,$(SLICE_LEFS))
 	$(call draw_level,mazurka,$(TOP)/placed.def,$(BUILD)/mazurka_placed.png,$(TOP_LEFS))
 
-# Pictures of the routed levels and of the top after the ECO, small enough
-# to commit
+# Pictures of release 1.4's routed levels, small enough to commit
 .PHONY: routed-picture
-routed-picture: $(SLICE)/final.odb $(TOP)/final.odb $(ECO_TOP)/final.odb
-	$(call draw_level,search_slice,$(SLICE)/final.def,$(BUILD)/search_slice_routed.png,$(SLICE_LEFS),420)
-	$(call draw_level,mazurka,$(TOP)/final.def,$(BUILD)/mazurka_routed.png,$(TOP_LEFS),900)
-	$(call draw_level,mazurka,$(ECO_TOP)/final.def,$(BUILD)/mazurka_counter_clear_routed.png,$(TOP_LEFS),900)
-
-# Pictures of release 1.2's routed levels, small enough to commit
-.PHONY: routed-picture-1.2
-R12_TOP_LEFS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
-  $(R12)/search_slice/search_slice.lef
-routed-picture-1.2: $(R12)/search_slice/final.odb $(R12)/mazurka/final.odb
-	$(call draw_level,search_slice,$(R12)/search_slice/final.def,$(BUILD)/search_slice_1.2_routed.png,$(SLICE_LEFS),420)
-	$(call draw_level,mazurka,$(R12)/mazurka/final.def,$(BUILD)/mazurka_1.2_routed.png,$(R12_TOP_LEFS),900)
-
-# Pictures of release 1.3's routed levels, small enough to commit
-.PHONY: routed-picture-1.3
-R13_TOP_LEFS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
-  $(R13)/search_slice/search_slice.lef
-routed-picture-1.3: $(R13)/search_slice/final.odb $(R13)/mazurka/final.odb
-	$(call draw_level,search_slice,$(R13)/search_slice/final.def,$(BUILD)/search_slice_1.3_routed.png,$(SLICE_LEFS),420)
-	$(call draw_level,mazurka,$(R13)/mazurka/final.def,$(BUILD)/mazurka_1.3_routed.png,$(R13_TOP_LEFS),900)
+R14_TOP_LEFS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(R14)/search_slice/search_slice.lef
+routed-picture: $(R14)/search_slice/final.odb $(R14)/mazurka/final.odb
+	$(call draw_level,search_slice,$(R14)/search_slice/final.def,$(BUILD)/search_slice_1.4_routed.png,$(SLICE_LEFS),420)
+	$(call draw_level,mazurka,$(R14)/mazurka/final.def,$(BUILD)/mazurka_1.4_routed.png,$(R14_TOP_LEFS),900)
 
 # Protocol models of the cache, outside CI
 model:

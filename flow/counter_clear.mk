@@ -1,24 +1,7 @@
 # Counter-clear ECO of release 1.1 on the top's routed layout of release 1.0
-
-ECO         := $(BUILD)/eco/counter_clear
-ECO_SRC     := $(ECO)/src
-ECO_PATCHES := eco/counter_clear/rtl.patch eco/counter_clear/tb.patch
-ECO_FROZEN  := design.json $(RTL_TOP_FILES) $(wildcard tb/*.sv tb/models/*.sv)
-ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_TOP_FILES))
-
-# Copy the frozen sources and apply the patches
-STAMP_eco_counter_clear_sources = $(ECO_FROZEN) $(ECO_PATCHES) scripts/eco_design.py flow/counter_clear.mk
-$(ECO_SRC)/design.json: $(ECO)/sources.inputs
-	@rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)
-	@tar cf - $(ECO_FROZEN) | tar xf - -C $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@$(PYTHON_EXE) scripts/eco_design.py design.json $(ECO_SRC) --period-ns 1.111 --sdc constraints/mazurka_900_func.sdc \
-	  > $(ECO_SRC)/design_900.json
-	@$(PYTHON_EXE) scripts/eco_design.py design.json $(ECO_SRC) > $@
-	@echo "eco: patched sources in $(ECO_SRC)"
-$(ECO_RTL) $(ECO_SRC)/design_900.json: $(ECO_SRC)/design.json ;
-.PHONY: eco-sources eco-synth eco-cones eco-route
-eco-sources: $(ECO_SRC)/design.json
+#
+# Release 1.4 is a new layout and needs no ECO, so the build no longer
+# includes this file. It runs at the commit that the README names.
 
 # Synthesize the patched RTL with the settings of release 1.0
 STAMP_eco_counter_clear_synth = $(ECO_RTL) constraints/mazurka_func.sdc tools/synth.tcl tools/eco.mk tools/tools.mk flow/config.mk
@@ -82,13 +65,3 @@ eco-route: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
 eco-swept: $(ECO_TOP)/eco.odb
 	$(PYTHON_EXE) scripts/eco_swept.py $(ECO_TOP)/reports/eco_removed.txt "the counter-clear ECO" \
 	  > signoff/mazurka_counter_clear.swept.toml
-
-# Full counters and the exact cycle of a clear, on the patched RTL and on the
-# ECO's final netlist
-.PHONY: verify-counter-clear
-CLEAR_NETLIST ?= $(ECO_TOP)/final.v
-verify-counter-clear: $(ECO_SRC)/design.json $(CLEAR_NETLIST)
-	SIM="$(SIM_RUN)" THREADS=$(THREADS) VERIFY_OUT=$(BUILD)/verif/clear_rtl \
-	  eco/counter_clear/verify_clear.sh RTL $(ECO_SRC)/design.json
-	SIM="$(SIM_RUN)" THREADS=$(THREADS) VERIFY_OUT=$(BUILD)/verif/clear_netlist \
-	  eco/counter_clear/verify_clear.sh NETLIST $(CLEAR_NETLIST) $(ECO_SRC)/design.json

@@ -40,8 +40,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 # Level settings, and the macros' views: the kit's SRAMs, whose one view
 # serves every corner, then hardened blocks
 source flow/$level/settings.tcl
-if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) ne ""} {
-  source flow/$level/release-$::env(FLOW_RELEASE).tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source flow/$level/release-$::env(FLOW_SETTINGS).tcl
 }
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef

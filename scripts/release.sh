@@ -3,18 +3,19 @@
 #
 # Usage: scripts/release.sh [THREADS] [DRC_SEED]   (from a clean checkout, with an empty build folder)
 #
-# Start it early in a session. make signoff rebuilds releases 1.0 to 1.2 and
-# judges each level of release 1.3 once, as a release run; for release 1.2 it
-# took about two hours and ten minutes on 15 cores (run release-1.2), and the
-# DRC draw alone about 15 minutes at -j 15 (run release-1.2-draw: 900 s).
+# Start it early in a session. make signoff rebuilds release 1.2 at its own
+# commit and judges each level of release 1.4 once, as a release run; for
+# release 1.2, with releases 1.0 and 1.1 rebuilt first, it took about two hours
+# and ten minutes on 15 cores (run release-1.2), and the DRC draw alone about
+# 15 minutes at -j 15 (run release-1.2-draw: 900 s).
 
 set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
 cores=$(nproc)
 drc_seed=${2:-4}
-slice_config=signoff/search_slice_900.toml
-top_config=signoff/mazurka_900.toml
+slice_config=signoff/search_slice_1.4.toml
+top_config=signoff/mazurka_1.4.toml
 slice_name=$(basename "$slice_config" .toml)
 top_name=$(basename "$top_config" .toml)
 out=build/release
@@ -41,7 +42,7 @@ if [ -n "$(git status --porcelain)" ]; then
   echo "release: the checkout has changes; a release needs a clean one"
   exit 1
 fi
-if [ -d build/search_slice ] || [ -d build/mazurka ] || [ -d build/eco ] || [ -d build/r12 ] || [ -d build/r13 ]; then
+if [ -n "$(ls -A build/ 2> /dev/null)" ]; then
   echo "release: build/ holds earlier layouts; a release starts from an empty one"
   exit 1
 fi

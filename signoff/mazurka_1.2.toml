@@ -1,29 +1,0 @@
-# Mazurka-GSS top level, release 1.2: sign-off configuration
-include = ["signoff/mazurka.limits.toml", "signoff/mazurka.sources.toml", "signoff/mazurka.common.toml",
-  "signoff/mazurka_counter_clear.faults.toml"]
-design = "build/eco/counter_clear/src/design.json"
-patience = 3
-
-# Build folder of the slice whose views the top places, its sign-off report,
-# and the functional constraints of the grade
-[vars]
-slice = "build/r12/search_slice"
-slice_report = "build/signoff/search_slice_1.2/report.json"
-func_sdc = "constraints/mazurka_func.sdc"
-
-[files]
-synth = "build/r12/mazurka/synth.v"
-def = "build/r12/mazurka/final.def"
-gds = "build/r12/mazurka/final.gds"
-
-# The chip takes release 1.2 in place of release 1.1, so the top keeps the
-# outline, ports and pins of the routed top of release 1.1
-[frozen]
-start = "build/eco/counter_clear/mazurka/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 replaces release 1.1 in the chip with nothing around it changed"
-
-# Setup margin kept through the area and power recovery: 5% of the period at SS
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.0625
