@@ -1,0 +1,106 @@
+Round-robin picks of release 1.4
+================================
+
+Release 1.4 serves ended and waiting queries in turn. The frozen sources of
+release 1.0 are not changed: ``rtl.patch`` holds the change to the RTL and
+``tb.patch`` the change to the sign-off bench, and make applies both with
+``patch -p1`` to a copy of the sources after the counter clear's patches of
+release 1.1 (``make rr-sources`` writes the copy to
+``build/round_robin/src``).
+
+The design
+----------
+
+A result of different queries may leave in any order, as the interface
+specification says in section Results, but no result may wait without bound.
+In release 1.1 each slice's result drain took the lowest-numbered query that
+had ended whenever it was free. The drain reads the queue banks only in the
+cycles that merges leave free and sends at most one beat every two cycles, so
+it is often the slower side, and a higher slot then waited for as long as its
+slice had traffic.
+
+Each point where queries or reads are picked lowest number first while new
+requests can keep arriving now picks round robin, starting at the one after
+the last served. After reset each pointer stands at the last entry, so the
+first pick is the lowest, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Pick
+   * - ``slice_result_drain``
+     - the ended query whose result is sent next
+   * - ``slice_query_control``
+     - the query whose filter is cleared, and the query whose expansion
+       request is sent
+   * - ``slice_queue_merger``
+     - the marking pass to run. A marking pass that has waited through one
+       batch merge also starts before the next batch, so that a stream of
+       batches cannot hold it back
+   * - ``mz_cache_misses``
+     - the memory read to issue
+
+A result therefore waits for at most the results of the other seven slots of
+its slice that ended before it. The return buffer of a slice holds one batch
+(``RETURN_BATCHES`` is 1), and the cache's invalidation pick is served in
+every cycle without a fill, so neither needs a turn. The batch packer already
+sends its oldest complete buffer first.
+
+The fairness run
+----------------
+
+``tb.patch`` adds the run ``+test=fairness`` to the bench runs of both
+levels and an overtaking check to every run. A return's tag ``{slot, batch}``
+names its slot, slot s lies on slice s/8, and the model gives each query's
+batches, so the bench sees the last return that a search needs. After that edge at most
+16 results (``OK`` or ``AXI_ERROR``) of other slots of the slice may leave
+before the query's header. A search whose last expansion finds no unvisited
+neighbor, or whose read fails, ends after a lookup that a cache hit does not
+show at the ports, and is not checked. Rejections are not counted. The bench
+runs its own search of each command, as section Search of the Mazurka-GSS
+interface specification gives it, and compares it with the model's records.
+
+The run has a graph of 16M nodes, memory latencies of 1 to 100 cycles, array
+latencies of 1 to 64 with held returns sent in the order they became due, and
+``qres_ready`` always high. Every slot but 7 takes a command (L = 64, K = 64,
+hop limit 1 to 3) once its last result beat has left, and slot 7 takes one at
+cycle 20,000. Traffic runs 3,000 cycles past slot 7's result, then the open
+queries finish. The run stops at the first query overtaken 17 times, and
+fails if it has not ended by cycle 50,000.
+
+On the release 1.1 RTL the run fails within about 17,000 cycles, at the
+first query of any slot that is overtaken 17 times (slot 22 with the default
+seed, and slots 3 to 20 with seeds 1 to 8). On release 1.4 it passes in about
+36,600 cycles, and no query is overtaken more than 7 times, slot 7 after 7
+results of slots 0 to 6. The twelve earlier runs give the same figures as
+before, and none of them catches the fault.
+
+Faults
+------
+
+``faults/drain_lowest_first.patch`` turns the drain's pick back into a
+lowest-first one. Sign-off's ``faults`` check of the top plants it and
+expects the bench to fail.
+
+Running the checks
+------------------
+
+You write the patched sources and run the bench as sign-off does with::
+
+    make rr-sources
+    signoff run signoff/mazurka_1.4.toml --only design,bench --out OUT
+
+Known limits of the check
+-------------------------
+
+* A query whose last expansion finds no new neighbor, or whose read fails,
+  ends after a lookup that the ports do not show, and is not checked (none
+  in the fairness run, 6 to 10 in the random, filter and errors runs).
+* A design that lets a query be overtaken up to 16 times passes, and the
+  order in which the result port serves the four slices is not checked.
+* The run's expected results come from the bench's own search, which is
+  compared with the reference model's records of every run, so a misreading
+  of the specification shared by both would not show.
+* The order of memory reads is not checked by any run, so the round-robin
+  issue of the cache's reads rests on its RTL alone.
