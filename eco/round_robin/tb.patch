@@ -1,24 +1,22 @@
 --- a/design.json
 +++ b/design.json
-@@ -89,7 +89,8 @@
+@@ -89,7 +89,7 @@
        "+test=bist",
        "+test=bist +tag_fault +queue_fault",
        "+test=random +seed=7",
 -      "+test=random +seed=11"
-+      "+test=random +seed=11",
-+      "+test=fairness"
++      "+test=random +seed=11 +fairness"
      ]
    },
    "spec": "doc/interface.rst",
 --- a/designs/search_slice.json
 +++ b/designs/search_slice.json
-@@ -80,7 +80,8 @@
+@@ -80,7 +80,7 @@
        "+test=bist",
        "+test=bist +tag_fault +queue_fault",
        "+test=random +seed=7",
 -      "+test=random +seed=11"
-+      "+test=random +seed=11",
-+      "+test=fairness"
++      "+test=random +seed=11 +fairness"
      ]
    },
    "spec": "doc/interface.rst",
@@ -43,7 +41,7 @@
  
 +  // The bench's own search of a command, as the Mazurka-GSS interface
 +  // specification gives it in section Search, for the commands that the
-+  // fairness run makes up. It gives words 2 on of a record as the case files
++  // fairness phase makes up. It gives words 2 on of a record as the case files
 +  // hold them, and whether the search ends with the merge of its last returned
 +  // batch. Every run compares it with the model's records of its queries.
 +  localparam int QUEUE_ENTRIES = 64;
@@ -229,7 +227,7 @@
    // Host state: the query of each slot and the rejections still to come
    int running [32] = '{default: -1};
    int pending_busy [32] = '{default: 0};
-@@ -344,6 +535,107 @@
+@@ -344,6 +535,118 @@
      core_reset_end_cycle = cycle;
    end
  
@@ -257,6 +255,16 @@
 +  int fair_most_slot = -1;
 +  longint unsigned fair_header_cycle [32] = '{default: 0};
 +  bit fairness_failed = 1'b0;
++
++  // The fairness phase counts its cycles from its start, and the run from 0
++  longint unsigned phase_start_cycle = 0;
++
++  function automatic string cycle_text(longint unsigned edge_index);
++    if (phase_start_cycle == 0) begin
++      return $sformatf("cycle %0d", edge_index);
++    end
++    return $sformatf("cycle %0d of the fairness phase (%0d of the run)", edge_index - phase_start_cycle, edge_index);
++  endfunction
 +
 +  // Start the watch of a query, and check the bench's search against the
 +  // record. Commands taken in the last cycle start here, in one place, which
@@ -321,8 +329,9 @@
 +        if (fair_overtakes[other] > OVERTAKE_LIMIT && !fair_reported[other]) begin
 +          fair_reported[other] = 1'b1;
 +          fairness_failed = 1'b1;
-+          fail($sformatf("slot %0d took its last return in cycle %0d, and %0d results of other slots of slice %0d have left since, above %0d",
-+                         other, query_last_return[other], fair_overtakes[other], other / 8, OVERTAKE_LIMIT));
++          fail($sformatf("slot %0d took its last return in %s, and %0d results of other slots of slice %0d have left since, above %0d",
++                         other, cycle_text(query_last_return[other]), fair_overtakes[other], other / 8,
++                         OVERTAKE_LIMIT));
 +        end
 +      end
 +    end
@@ -337,7 +346,7 @@
    // Watch qcmd_ready while a test expects it low, and after a BIST start
    bit ready_low_expected = 1'b0;
    string ready_low_reason = "";
-@@ -399,6 +691,9 @@
+@@ -399,6 +702,9 @@
        fail($sformatf("command meant for a busy slot %0d found it free", slot));
      end else begin
        running[slot] = record;
@@ -347,7 +356,7 @@
        slot_active[slot] = 1'b1;
        slot_key[slot] = record_key(record);
        slot_entry[slot] = record_entry(record);
-@@ -433,6 +728,8 @@
+@@ -433,6 +739,8 @@
    always @(negedge rst_n) begin
      result_beats = 0;
      result_record = -1;
@@ -356,7 +365,7 @@
    end
  
    int zero_tags_checked = 0;
-@@ -472,6 +769,7 @@
+@@ -472,6 +780,7 @@
  
    always @(posedge clk) begin
      bit nothing_due;
@@ -364,7 +373,7 @@
      nothing_due = result_beats == 0 && active_queries == 0 && pending_total() == 0;
      if (rst_n && qres_valid && qres_ready) begin
        if (result_beats == 0) begin
-@@ -492,6 +790,7 @@
+@@ -492,6 +801,7 @@
              end
            end
            STATUS_OK, STATUS_AXI_ERROR: begin
@@ -372,12 +381,14 @@
              result_record = running[result_slot];
              if (result_record < 0) begin
                fail($sformatf("result header %h for slot %0d, which has no query", qres_data, result_slot));
-@@ -1996,6 +2295,179 @@
+@@ -1996,12 +2306,229 @@
      check_counters();
    endtask
  
-+  // Fairness of results under traffic. Every slot but FAIRNESS_SLOT takes a
-+  // new command as soon as the last beat of its result has left, and
++  // Fairness of results under traffic, the second phase of a run with
++  // +fairness. The phase starts once the run's test has passed and the design
++  // is idle, and counts its cycles from its start. Every slot but FAIRNESS_SLOT
++  // takes a new command as soon as the last beat of its result has left, and
 +  // FAIRNESS_SLOT takes one command at cycle FAIRNESS_START. The graph has
 +  // FAIRNESS_NODES nodes, so nearly every lookup misses, and the array sends
 +  // the returns that dret_ready holds back in the order they became due.
@@ -386,6 +397,7 @@
 +  localparam longint unsigned FAIRNESS_TAIL = 3000;
 +  localparam longint unsigned FAIRNESS_CYCLE_LIMIT = 50000;
 +  localparam logic [31:0] FAIRNESS_NODES = 32'h0100_0000;
++  localparam int FAIRNESS_SEED = 5;
 +
 +  bit fairness_sending = 1'b0;
 +  bit fairness_slot_sent = 1'b0;
@@ -454,7 +466,7 @@
 +    next = 0;
 +    while (fairness_sending) begin
 +      chosen = -1;
-+      if (!fairness_slot_sent && cycle >= FAIRNESS_START) begin
++      if (!fairness_slot_sent && cycle >= phase_start_cycle + FAIRNESS_START) begin
 +        chosen = FAIRNESS_SLOT;
 +      end
 +      for (int step = 0; step < 32 && chosen < 0; step++) begin
@@ -490,15 +502,42 @@
 +        1: reached = cycle >= fairness_slot_cycle + FAIRNESS_TAIL;
 +        default: reached = active_queries == 0 && pending_total() == 0 && result_beats == 0;
 +      endcase
-+      if (reached || fairness_failed || cycle >= FAIRNESS_CYCLE_LIMIT) begin
++      if (reached || fairness_failed || cycle >= phase_start_cycle + FAIRNESS_CYCLE_LIMIT) begin
 +        break;
 +      end
 +      @(posedge clk);
 +    end
 +  endtask
 +
-+  task automatic test_fairness();
++  task automatic fairness_phase();
 +    bit reached;
++    int seed;
++
++    // The first phase has ended with its own checks, and no query is active
++    repeat (20) @(posedge clk);
++    fairness_summary();
++    note($sformatf("first phase: %0d commands taken, %0d results checked, %0d cycles", accepted_count, results_count,
++                   cycle));
++    if (errors != 0) begin
++      note("the fairness phase does not start, because the first phase failed");
++      return;
++    end
++    wait_idle();
++    if (active_queries != 0 || pending_total() != 0 || result_beats != 0) begin
++      fail("the design is not idle at the end of the first phase");
++      return;
++    end
++    phase_start_cycle = cycle;
++    test_name = "fairness";
++    seed = FAIRNESS_SEED;
++    void'($value$plusargs("fairness_seed=%d", seed));
++    void'($urandom(seed));
++    note($sformatf("fairness phase starts in cycle %0d of the run, seed %0d", cycle, seed));
++    fair_checked = 0;
++    fair_unchecked = 0;
++    fair_most = 0;
++    fair_most_slot = -1;
++
 +    read_latency_max = 100;
 +    array_latency_max = 64;
 +    arready_percent = 100;
@@ -510,18 +549,31 @@
 +    returns_in_due_order = 1'b1;
 +    check_search_cases();
 +    graph_nodes = FAIRNESS_NODES;
++
++    // A core reset drops the lists of the first phase's graph from the cache,
++    // with the counters, and the memory network and the array reset with the
++    // core. The register port keeps working, and the base and run enable are
++    // written again as at power-up.
++    #(period_ns * ($urandom_range(90, 10) / 100.0));
++    rst_n = 1'b0;
++    repeat (8) @(posedge clk);
++    #(period_ns * 0.37);
++    rst_n = 1'b1;
 +    fairness_sending = 1'b1;
 +    fork
 +      fairness_commands();
 +    join_none
-+    power_up();
-+
++    wait_core_ready();
++    check_reset_values();
++    configure();
++    note("core out of reset, base and run enable set");
 +    fairness_wait(0, reached);
 +    if (reached) begin
-+      note($sformatf("slot %0d: command taken in cycle %0d, last return in cycle %0d, header in cycle %0d after %0d results of other slots of slice %0d, %0d results in all so far",
-+                     FAIRNESS_SLOT, fairness_slot_cycle, query_last_return[FAIRNESS_SLOT],
-+                     fair_header_cycle[FAIRNESS_SLOT], fair_overtakes[FAIRNESS_SLOT], FAIRNESS_SLOT / 8,
-+                     results_count));
++      note($sformatf("slot %0d: command taken in cycle %0d, last return in cycle %0d, header in cycle %0d of the phase after %0d results of other slots of slice %0d, %0d results in all so far",
++                     FAIRNESS_SLOT, fairness_slot_cycle - phase_start_cycle,
++                     query_last_return[FAIRNESS_SLOT] - phase_start_cycle,
++                     fair_header_cycle[FAIRNESS_SLOT] - phase_start_cycle, fair_overtakes[FAIRNESS_SLOT],
++                     FAIRNESS_SLOT / 8, results_count));
 +      if (!fair_exact[FAIRNESS_SLOT]) begin
 +        fail($sformatf("the query of slot %0d ends after a lookup, so the check does not cover it", FAIRNESS_SLOT));
 +      end
@@ -533,44 +585,42 @@
 +      fairness_wait(2, reached);
 +    end
 +    if (fairness_failed) begin
-+      note($sformatf("stopped at the fairness fault in cycle %0d, %0d results so far", cycle, results_count));
++      note($sformatf("stopped at the fairness fault in %s, %0d results so far", cycle_text(cycle), results_count));
 +      report_open();
 +      fairness_sending = 1'b0;
 +      return;
 +    end
 +    if (!reached) begin
-+      fail($sformatf("cycle limit of %0d reached: slot %0d %s, %0d queries active, %0d results", FAIRNESS_CYCLE_LIMIT,
-+                     FAIRNESS_SLOT, fairness_slot_taken ? "has not sent its result" : "took no command",
++      fail($sformatf("cycle limit of %0d of the fairness phase reached: slot %0d %s, %0d queries active, %0d results",
++                     FAIRNESS_CYCLE_LIMIT, FAIRNESS_SLOT, fairness_slot_taken ? "has not sent its result" : "took no command",
 +                     active_queries, results_count));
 +      report_open();
 +      fairness_sending = 1'b0;
 +      return;
 +    end
 +    check_counters();
++    note($sformatf("fairness phase ends in its cycle %0d", cycle - phase_start_cycle));
 +  endtask
 +
    // Watchdog
    int watchdog_cycles = 60000;
  
-@@ -2022,7 +2494,9 @@
-     $timeformat(-9, 1, " ns", 10);
-     $display("[0 ns] %s: clock period %0.3f ns", test_name, period_ns);
-     load_graph("tests/cases/graph.hex");
--    load_case(test_name);
-+    if (test_name != "fairness") begin
-+      load_case(test_name);
-+    end
- 
-     case (test_name)
-       "workload": test_workload();
-@@ -2035,10 +2509,12 @@
-       "errors": test_errors();
-       "bist": test_bist();
-       "random": test_random();
-+      "fairness": test_fairness();
+   initial begin
+     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+-    while (cycle < longint'(watchdog_cycles)) begin
++    while (cycle < phase_start_cycle + longint'(watchdog_cycles)) begin
+       @(posedge clk);
+     end
+     fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+@@ -2038,7 +2565,13 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
++    // A run with +fairness goes on with the fairness phase once its test has passed
++    if ($test$plusargs("fairness")) begin
++      fairness_phase();
++    end
++
      repeat (20) @(posedge clk);
 +    fairness_summary();
      note($sformatf("%0d commands taken, %0d results checked, %0d cycles", accepted_count, results_count, cycle));
