@@ -55,8 +55,9 @@ mkdir -p "$out"
 echo "release: $lock"
 
 # Wait until the machine has memory for a sign-off run. The top's faults and
-# mutants compile their benches side by side at about 4.5 GB each, and a top
-# run beside another sign-off run was once stopped by the kernel for memory.
+# mutants compile their benches side by side, and a top run at -j 10 was
+# stopped by the kernel for memory while its faults compiled beside another
+# bench build, so the top's run takes eight jobs.
 wait_for_memory() {
   local need_gb=$1
   local available
@@ -75,7 +76,7 @@ wait_for_memory() {
 # end before its faults compile their benches.
 wait_for_memory 40
 step make-signoff make signoff THREADS="$threads" SIGNOFF_RELEASE=1 SIGNOFF_HANDOFF=1 \
-  SLICE_SIGNOFF_JOBS=$((cores - threads)) TOP_SIGNOFF_JOBS=11
+  SLICE_SIGNOFF_JOBS=$((cores - threads)) TOP_SIGNOFF_JOBS=8
 for run in "$slice_name" "$top_name"; do
   echo "release: $run | $(python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print("verdict", r["verdict"], "release", r["release"])' \
     "build/signoff/$run/report.json" 2>&1 | tail -n 1)"
