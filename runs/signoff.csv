@@ -35,6 +35,24 @@ mazurka_1.2,setup_slack_ns,0.182382
 mazurka_1.2,synth_cells,32219
 mazurka_1.2,timed_endpoints,56942
 mazurka_1.2,wire_length_um,671315
+mazurka_1.4,bench_distances_per_cycle,0.853
+mazurka_1.4,bench_merge_cycles,35
+mazurka_1.4,bench_peak_end_ns,3520
+mazurka_1.4,bench_peak_start_ns,2880
+mazurka_1.4,bench_unpadded_distances_per_cycle,0.764
+mazurka_1.4,cell_area_um2,6895.57
+mazurka_1.4,core_area_um2,138312
+mazurka_1.4,die_area_um2,138312
+mazurka_1.4,excepted_endpoints,22488
+mazurka_1.4,exceptions,13
+mazurka_1.4,hold_slack_ns,0.009111
+mazurka_1.4,max_delays_ns,29.5
+mazurka_1.4,period_ns,1.25
+mazurka_1.4,power_mw,187.216
+mazurka_1.4,setup_slack_ns,0.176358
+mazurka_1.4,synth_cells,33287
+mazurka_1.4,timed_endpoints,56962
+mazurka_1.4,wire_length_um,687981
 mazurka_900,bench_distances_per_cycle,0.838
 mazurka_900,bench_merge_cycles,35
 mazurka_900,bench_peak_end_ns,2488.6
@@ -105,6 +123,23 @@ search_slice_1.2,setup_slack_ns,0.126123
 search_slice_1.2,synth_cells,27188
 search_slice_1.2,timed_endpoints,44837
 search_slice_1.2,wire_length_um,227165
+search_slice_1.4,bench_distances_per_cycle,0.853
+search_slice_1.4,bench_merge_cycles,35
+search_slice_1.4,bench_peak_end_ns,3520
+search_slice_1.4,bench_peak_start_ns,2880
+search_slice_1.4,bench_unpadded_distances_per_cycle,0.764
+search_slice_1.4,cell_area_um2,5447.85
+search_slice_1.4,core_area_um2,18671.7
+search_slice_1.4,die_area_um2,18671.7
+search_slice_1.4,excepted_endpoints,0
+search_slice_1.4,exceptions,1
+search_slice_1.4,hold_slack_ns,0.008233
+search_slice_1.4,period_ns,1.25
+search_slice_1.4,power_mw,34.248
+search_slice_1.4,setup_slack_ns,0.106351
+search_slice_1.4,synth_cells,27752
+search_slice_1.4,timed_endpoints,44902
+search_slice_1.4,wire_length_um,227470
 search_slice_900,bench_distances_per_cycle,0.838
 search_slice_900,bench_merge_cycles,35
 search_slice_900,bench_peak_end_ns,2488.6
