@@ -50,34 +50,35 @@ sends its oldest complete buffer first.
 The fairness run
 ----------------
 
-``tb.patch`` adds an overtaking check to every run of the bench. A return's
-tag ``{slot, batch}`` names its slot, slot s lies on slice s/8, and the model
-gives each query's batches, so the bench sees the last return that a search
-needs. After that edge at most 16 results (``OK`` or ``AXI_ERROR``) of other
-slots of the slice may leave before the query's header. A search whose last
-expansion finds no unvisited neighbor, or whose read fails, ends after a
-lookup that a cache hit does not show at the ports, and is not checked.
-Rejections are not counted. The bench runs its own search of each command,
-as the interface specification gives it in section Search, to know which
-searches end on a return, and compares it with the model's records.
+``tb.patch`` adds an overtaking check to every run. A return's tag ``{slot,
+batch}`` names its slot, slot s lies on slice s/8, and the model gives each
+query's batches, so the bench sees the last return that a search needs. After
+that edge at most 16 results (``OK`` or ``AXI_ERROR``) of other slots of the
+slice may leave before the query's header. A search that ends after a lookup
+that a cache hit does not show at the ports is not checked, nor are
+rejections counted. The bench's own search of each command, as section Search
+of the interface specification gives it, is compared with the model's records.
 
-Sign-off allows a bench twelve runs, and the frozen bench has twelve, so the
-fairness case is the second phase of the run ``+test=random +seed=11
-+fairness``. The random traffic of seed 11 runs first, exactly as before, and
-once it has passed its own checks and every query is idle the fairness phase
-starts. It has a graph of 16M nodes, memory latencies of 1 to 100 cycles,
-array latencies of 1 to 64 with held returns sent in the order they became
-due, and ``qres_ready`` always high. Every slot but 7 takes a command (L =
-64, K = 64, hop limit 1 to 3) once its last result beat has left, and slot 7
-takes one at cycle 20,000 of the phase. The phase stops at the first query
-overtaken 17 times, ends 3,000 cycles after slot 7's result once no query is
-left, and fails at cycle 50,000 of the phase.
+Sign-off allows a bench twelve runs, so the fairness case is the second phase
+of the run ``+test=random +seed=11 +fairness``. The random test runs first, as
+before, and the phase starts once it has passed its own checks and every
+result has left. The phase seeds the random numbers with 5, takes a graph of
+16M nodes, memory latencies of 1 to 100 cycles, array latencies of 1 to 64
+with held returns sent in the order they became due, and ``qres_ready``
+always high, and resets the core to drop the cached lists. From the phase's
+start every slot but 7 takes a command (L = 64, K = 64, hop limit 1 to 3) once
+its last result beat has left, and slot 7 takes one at cycle 20,000. Traffic
+runs 3,000 cycles past slot 7's result, then the open queries finish. The
+phase stops at the first query overtaken 17 times, and fails if it has not
+ended by its cycle 50,000.
 
-On the release 1.1 RTL the run fails in the fairness phase, where slot 3 is
-overtaken for the 17th time in cycle 2,792 of the phase. On release 1.4 it
-passes, and no query in any run is overtaken more than 7 times. The twelve
-runs take 9.6 s together in the sign-off's simulator, and the workload run
-gives the same figures as before.
+On the release 1.1 RTL the run fails in the phase: in the sign-off's
+simulator slot 6 is overtaken for the 17th time in cycle 18,458 of the phase,
+and in the simulator of the tool include slot 3 in cycle 17,104. On release
+1.4 it passes with no query in any run overtaken more than 7 times, and slot
+7's result leaves after 3 others. The twelve runs take about 9.3 s together
+in the sign-off's simulator, and the workload run gives the same figures as
+before.
 
 Faults
 ------
@@ -99,7 +100,7 @@ Known limits of the check
 
 * A query whose last expansion finds no new neighbor, or whose read fails,
   ends after a lookup that the ports do not show, and is not checked (none
-  in the fairness run, 6 to 10 in the random, filter and errors runs).
+  in the fairness phase, 6 to 10 in the random, filter and errors runs).
 * A design that lets a query be overtaken up to 16 times passes, and the
   order in which the result port serves the four slices is not checked.
 * The run's expected results come from the bench's own search, which is
