@@ -404,6 +404,15 @@ abstract: $(REFERENCE)/r12/mazurka/mazurka.lef $(R14)/mazurka/mazurka.lef
 	@sha256sum $^
 	@cmp $^ && echo "abstract: the top's LEF of release 1.4 equals release 1.2's"
 
+# Release 1.4 rebuilt and compared with the files of its release run, which
+# was built with THREADS=8
+.PHONY: release-1.4 release-1.4-files
+release-1.4:
+	@$(MAKE) --no-print-directory r14 R14_GOALS="slice-route top-route $(R14)/mazurka/mazurka.lef"
+	@$(MAKE) --no-print-directory release-1.4-files
+release-1.4-files:
+	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.4.sha256
+
 # Area, power and hold cells of release 1.4 against release 1.2's census,
 # from the sign-off runs of release 1.4: area at most 5% above, power
 # reported with no bound, and release 1.2's hold targets
