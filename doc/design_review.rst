@@ -285,7 +285,8 @@ what release 1.3 does, and the last column the check that shows it.
        ns for the other inputs and 0.72 ns for every output. Over release 1.2's
        delays, each leaves the top at least 44 ps and the slice at least 67
        ps (run record Timing of release 1.2 at 900 MHz).
-     - Flat timing at SS and FF in ``make signoff``, and ``make classes``
+     - Flat timing at SS and FF in release 1.3's ``make signoff``, and ``make
+       classes``, both at commit ``7aa39da``
    * - G2
      - Skew on purpose spends the top's hold margin, which was +4.6 ps at FF in
        release 1.2. A 40 ps skew bound cost the top 28 ps of setup against a
@@ -311,3 +312,39 @@ what release 1.3 does, and the last column the check that shows it.
        1.111 ns, and ``csr_rst_n`` to its 5 ns input budget and one core
        period (6.111 ns), each with its written reason.
      - Sign-off's ``sdc`` and ``constrained`` checks of ``mazurka_900``
+
+Faults found after release 1.2
+------------------------------
+
+Two faults of the plan and its constraints were found after release 1.2, each
+with its failing case. The fix column gives what release 1.4 does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - Each slice drained the lowest-numbered ended query whenever its drain
+       was free. With every slot of ``u_slice0`` but 7 given a new command as
+       soon as its result has left, slot 7's result, ready at about cycle
+       21,000, had not left by cycle 420,000. The interface specification
+       lets results leave in any order, but not never.
+     - High
+     - Every pick of ended or waiting queries, and of memory reads, is round
+       robin from the one after the last served, and a marking pass that
+       waited through one batch goes before the next.
+     - The bench's overtaking check in every run, and its fairness phase in
+       run ``+test=random +seed=11 +fairness``
+   * - F2
+     - The shift constraints gave ``scan_en`` an input delay against ``clk``
+       alone and cut hold from ``clk`` to ``csr_clk``, so its paths to the 125
+       scan flops of chain 19 had no hold check.
+     - Medium
+     - ``scan_en`` has its 2.0 ns budget and 0 ps minimum against both
+       clocks.
+     - Sign-off's mode ``shift`` and ``make scan-enable``

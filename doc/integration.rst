@@ -13,19 +13,65 @@ formats and protocols at the ports are specified in the interface
 specification, and the floorplan is derived in the plan, section Floorplan.
 
 The figures on this page come from the final layouts of commit ``c1c4de5``
-and the runs made on them, unless a figure names a run of release 1.1. Each
-figure names its run, and the table of runs (Runs) says what each run ran.
-The figures change with every new layout.
+and the runs made on them, unless a figure names a run of a later release.
+Each figure names its run, and the table of runs (Runs) says what each run
+ran. The figures change with every new layout.
+
+Release 1.4
+-----------
+
+Release 1.4 is the current 800 MHz release. It is a new implementation of
+both levels, with release 1.2's layout settings and two changes:
+
+* Results of different queries still leave in any order, but each slice now
+  drains its ended queries in turn, so that a result waits for at most the
+  results of the other seven slots of its slice that ended before it. In
+  release 1.2 a higher slot could wait for as long as its slice had traffic.
+  Memory reads, filter clears, expansion requests and marking passes are
+  also picked in turn.
+* The shift constraints give ``scan_en`` its budget against ``csr_clk`` as
+  well as ``clk`` (section Port timing), so its paths to the register port's
+  scan flops are timed for hold and repaired.
+
+The top's register port, ports, pins, pin order and outline are release
+1.2's, and its LEF is the same file (SHA-256 ``54b48081...``). The sign-off
+configuration of the top holds them to release 1.2's routed top, rebuilt at
+its own commit, with a ``[frozen]`` table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.2
+   * - ``mazurka.lef``
+     - the same file
+   * - ``mazurka.gds``, ``mazurka.v``, ``mazurka_*.spef``, ``mazurka_*.lib``
+     - differ: a new layout of the top and of the slice inside it
+   * - ``mazurka_func_*.sdc``
+     - the same constraints
+   * - ``mazurka_shift_*.sdc``
+     - differ: the second input delay of ``scan_en``, against ``csr_clk``
+   * - every view of ``search_slice``
+     - differ: a new layout of the slice, 150.336 x 124.2 um in place of
+       149.040 x 124.2 um, with the same 402 signal pins on the same edges
+       and layers at new places along them. The slice is inside the top's
+       views, and a chip does not place it on its own
+
+Inside the top, the slices stand 9.504 um in from the die's west and east
+ends, and the top's region keeps its place and width. A chip that holds
+release 1.2 takes release 1.4 by replacing the top's GDS, netlist, SPEF,
+Liberty and shift SDCs, and nothing around the block moves.
 
 The 900 MHz grade (release 1.3)
 -------------------------------
 
 Release 1.3 is the block's 900 MHz speed grade: a new implementation of both
 levels at release 1.1's function that closes timing with the core clock at
-1.111 ns at SS, 0.63 V and 100 C. It goes in the same place of the chip's
-floorplan as release 1.2, which stays the 800 MHz grade. It has not been
-released yet: the figures below are of the layouts of ``make r13`` signed off
-outside a release run, and the release run will rebuild them.
+1.111 ns at SS, 0.63 V and 100 C, in the same place of the chip's floorplan.
+Its work is deferred and it has not been released. It is built and signed
+off at commit ``7aa39da``, and when its work resumes it takes release 1.4's
+sources. The figures below are of the layouts of ``make r13`` at that commit,
+signed off outside a release run.
 
 .. list-table::
    :header-rows: 1
@@ -403,9 +449,9 @@ and hold are timed at SS, TT and FF, with 40 ps of uncertainty for setup and
 
 In scan shift every port has a budget of 2.0 ns of the 10 ns cycle and a
 minimum delay of 0 ps, counted from ``csr_clk`` for the register port,
-``csr_rst_n`` and bit 19 of the scan ports, and from ``clk`` for the rest,
-``scan_en`` included. ``scan_en`` is free in shift and timed there (section
-Scan). It must be low in functional mode, because it is also the test enable
+``csr_rst_n`` and bit 19 of the scan ports, and from ``clk`` for the rest.
+``scan_en`` has that budget against both clocks, because it enables the scan
+flops of both. It is free in shift and timed there (section Scan). It must be low in functional mode, because it is also the test enable
 of every clock gate, and the functional constraints hold it at 0.
 
 The constraints hold two exceptions that concern the register port. Every
@@ -598,14 +644,14 @@ changes with each layout and the final netlist gives it.
 
 ``scan_en`` is free in mode ``shift`` and held at 0 in mode ``func``. The
 shift constraints therefore time the paths from ``scan_en`` through the
-scan-enable tree to every scan flop and clock gate, as well as the shift and
-capture paths, at the 10 ns shift clocks with the port budget of section Port
-timing. The layout stages read both modes, so every repair times them too. On
-the final layouts of commit ``c1c4de5`` the worst path from ``scan_en``
-leaves +6,608.4 ps of setup at SS and +50.1 ps of hold at FF in the top, and
-+7,363.4 ps and +42.0 ps in the slice. These are the layout flow's figures on
-its own extraction (run record Hold cells and scan enable). Sign-off times the
-same paths within its mode ``shift``.
+scan-enable tree to every scan flop and clock gate of both clocks, as well as
+the shift and capture paths, at the 10 ns shift clocks with the port budget
+of section Port timing. The layout stages read both modes, so every repair
+times them too. On release 1.4's top at FF the worst hold path from
+``scan_en`` leaves +86.7 ps to a ``clk`` flop and +106.7 ps to a ``csr_clk``
+flop (``u_csr_bridge.port_wdata[28]``), on the layout flow's own extraction
+(``make r14-scan-enable``, run record Release 1.4). Sign-off times the same
+paths within its mode ``shift``.
 
 Memory BIST
 -----------

@@ -2,14 +2,63 @@ Releases
 ========
 
 Mazurka-GSS was first released at 800 MHz as release 1.0. Release 1.1 added
-the counter clear by a functional ECO on release 1.0's routed top, and
-release 1.2 is a new implementation of both levels at release 1.1's
-function, with less area, power and fewer hold cells. Each release below is
-given as it stood when it was made: what changed, the run that built and
-signed it off, its figures against its targets, and what was left open. The
-table of runs (Runs) says what each named run ran, and each run record
-gives the reports behind the figures. Release 1.3, a 900 MHz grade of
-release 1.1's function, is being implemented and has no figures yet.
+the counter clear by a functional ECO on release 1.0's routed top, release
+1.2 is a new implementation of both levels at release 1.1's function, with
+less area, power and fewer hold cells, and release 1.4 serves queries in turn
+so that no finished result waits without bound. Release 1.3, a 900 MHz grade
+of release 1.1's function, is deferred and was not released. Each release
+below is given as it stood when it was made: what changed, the run that
+built and signed it off, its figures against its targets, and what was left
+open. The table of runs (Runs) says what each named run ran, and each run
+record gives the reports behind the figures. The make targets that a section
+names for releases 1.0 to 1.3 run at commit ``7aa39da``.
+
+Release 1.4
+-----------
+
+.. image:: ../runs/mazurka-1.4-routed.png
+   :alt: Routed top level of release 1.4, the slices 9.5 um in from each end
+
+The routed top level of release 1.4 (``make routed-picture``, the layout of
+``make r14``).
+
+Release 1.4 is a new implementation of both levels with release 1.2's
+settings, from release 1.1's sources with the patches of ``eco/round_robin``
+(``make rr-sources``), in ``build/r14``. It mends four faults of release 1.2
+(run record Release 1.4):
+
+* each slice drained the lowest-numbered ended query first, so a higher
+  slot's result could wait for as long as its slice had traffic. Ended
+  queries, filter clears, expansion requests, marking passes and memory reads
+  are now picked in turn, and the bench's fairness check holds every query
+  to at most 16 results of other slots of its slice
+* the shift constraints gave ``scan_en`` no budget against ``csr_clk``, so
+  its paths to the register port's scan flops had no hold check
+* ``make verify`` timed release 1.0's RTL, and now runs on the sources that
+  ``VERIFY_DESIGN`` names
+* no layout stage listed the shift constraints among its inputs
+
+The top keeps release 1.2's die, region, pins and LEF. The slice is 150.336
+um wide (149.040 um in release 1.2), from its 54% starting utilization.
+
+Run ``release-1.4`` (run record Release 1.4) on commit ``47c9a26`` rebuilt
+release 1.2 at its own commit with its recorded SHA-256, laid out both
+levels with the files of ``runs/release-1.4.sha256``, and signed off the
+slice as a release run (SIGNOFF PASS, 29 checks). The top's release run had
+not ended at this commit. Against release 1.2: setup at SS +106.4 and +176.4
+ps (slice, top), hold at FF +8.2 and +9.1 ps, flat +92.2 and +9.1 ps, hold
+cells 1,243 and 2,925 (805 and 1,142), standard-cell area 28,687.0 um2
+(+2.5%), drop at most 1.629%, throughput 0.853 and merges of 35 cycles as
+before. The slice's hold target of 550 stays missed (``signoff/pending``).
+
+Release 1.3
+-----------
+
+Release 1.3 is a 900 MHz grade of release 1.1's function, with the top's
+abstract of release 1.2. It was built and signed off outside a release run at
+commit ``7aa39da`` (run record Implementation of release 1.3), and its work
+was then deferred. It missed the top's hold target (3,327 cells against
+1,256, ``signoff/pending``). When it resumes it takes release 1.4's sources.
 
 Release 1.2
 -----------

@@ -714,6 +714,86 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - [#nodrc]_
      - 138,312
      - ``implement-1.3.rst``
+   * - ``reference-1.2``
+     - both levels
+     - release 1.2 rebuilt at commit ``7aa39da`` by ``scripts/build_at.sh``
+     - +129.6, +169.0 [#layoutonly]_
+     - 0
+     - +10.1, +6.6 [#layoutonly]_
+     - not read
+     - [#nodrc]_
+     - 18,511 and 138,312
+     - ``release-1.4.rst``
+   * - ``r14-no-settings``
+     - ``search_slice``
+     - routed, without release 1.2's settings
+     - +102.7 [#layoutonly]_
+     - 0
+     - +10.3 [#layoutonly]_
+     - not read
+     - [#nodrc]_
+     - 18,672
+     - ``release-1.4.rst``
+   * - ``implement-1.4``
+     - ``search_slice``
+     - routed and streamed (``make r14``)
+     - +92.2 [#layoutonly]_
+     - 0
+     - +8.8 [#layoutonly]_
+     - 11
+     - [#nodrc]_
+     - 18,672
+     - ``release-1.4.rst``
+   * - ``implement-1.4``
+     - ``mazurka``
+     - routed and streamed (``make r14``)
+     - +166.8 [#layoutonly]_
+     - 0
+     - +9.1 [#layoutonly]_
+     - 13
+     - [#nodrc]_
+     - 138,312
+     - ``release-1.4.rst``
+   * - ``signoff-slice-1.4``
+     - ``search_slice``
+     - sign-off with ``--record``, SIGNOFF PASS
+     - +106.4
+     - 0
+     - +8.2
+     - 11
+     - 0 [#drc]_
+     - 18,672
+     - ``release-1.4.rst``
+   * - ``signoff-mazurka-1.4``
+     - ``mazurka``
+     - sign-off with ``--record``, stopped in ``faults``
+     - +176.4
+     - 0
+     - +9.1
+     - 13
+     - 0 [#drc]_
+     - 138,312
+     - ``release-1.4.rst``
+   * - ``release-1.4``
+     - ``search_slice``
+     - release run, PASS
+     - +106.4
+     - 0 [#tns]_
+     - +8.2
+     - 11
+     - 0 [#drc]_
+     - 18,672
+     - ``release-1.4.rst``
+   * - ``release-1.4``
+     - ``mazurka``
+     - release run, not ended at this commit
+     - +176.4 [#layoutonly]_
+     - 0
+     - +9.1 [#layoutonly]_
+     - 13
+     - [#nodrc]_
+     - 138,312
+     - ``release-1.4.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -1043,3 +1123,52 @@ Commands
 
 ``timing-900-r13``
    ``make classes CLASSES_ROOT=build/r13`` on slice a and top f.
+
+``reference-1.2``
+   ``scripts/build_at.sh 7aa39da build/reference release-1.2 THREADS=8``
+   (``make reference``): release 1.2's layouts rebuilt at commit ``7aa39da``,
+   all five files equal to ``runs/release-1.2.sha256``. Its top is the start
+   of release 1.4's ``[frozen]`` table.
+
+``r14-no-settings``
+   ``make r14 R14_GOALS=slice-route THREADS=8``, whose inner make took an
+   empty ``FLOW_SETTINGS`` from the outer one's environment and so read no
+   release settings: the clock root was padded to 250 ps, as in release 1.0.
+   ``flow/config.mk`` then set ``FLOW_SETTINGS`` with ``=``, and the slice was
+   built again (record Release 1.4, section The layout).
+
+``implement-1.4``
+   ``make r14 THREADS=8``, the slice and then the top, with release 1.2's
+   settings. The top's LEF equals release 1.2's. Flat timing, the floorplan
+   checks, ``make verify`` on release 1.4's sources and netlists, the counter
+   clear's directed bench and the hold census passed on these layouts, which
+   run ``release-1.4`` rebuilt with the same DEFs and netlists.
+
+``signoff-slice-1.4``
+   ``signoff run signoff/search_slice_1.4.toml --record -j 6`` on slice
+   ``implement-1.4``: SIGNOFF PASS, 28 checks, and the slice's rows of
+   ``signoff.csv``. The bench had twelve runs, without the fairness check.
+
+``signoff-mazurka-1.4``
+   ``signoff run signoff/mazurka_1.4.toml --record -j 10`` on top
+   ``implement-1.4``. ``design`` failed (13 bench runs, at most 12, with the
+   fairness run as a run of its own), every other check that ended passed,
+   and the kernel stopped the run for memory in ``faults``, whose patches
+   that had ended were all caught. Before it, ``--record --only
+   bench,size,exceptions,slack,routing,placement,constrained,frozen`` passed
+   and wrote the top's rows, and after it ``--record --only power,ir``
+   passed and wrote the top's power. ``make drop`` on these runs: worst
+   1.629% (``u_slice0``, VDD) at 1.25 times peak power.
+
+``scan-en-1.2``, ``scan-en-1.4``
+   ``scripts/scan_enable_paths.tcl`` at FF in shift mode on release 1.2's
+   top with the old and the new shift constraints, and ``make
+   r14-scan-enable`` on release 1.4's (record Release 1.4, section Shift hold
+   from ``scan_en`` to ``csr_clk``).
+
+``release-1.4``
+   ``scripts/release.sh 8 14`` on commit ``47c9a26`` in a clean clone (record
+   Release 1.4): release 1.2 rebuilt at its commit, both levels laid out with
+   the files of ``runs/release-1.4.sha256``, the slice's release run SIGNOFF
+   PASS (29 checks), the hand-off and its check passed, and the top's release
+   run still in ``faults`` when the record was written.
