@@ -43,9 +43,10 @@ um wide (149.040 um in release 1.2), from its 54% starting utilization.
 
 Run ``release-1.4`` (run record Release 1.4) on commit ``47c9a26`` rebuilt
 release 1.2 at its own commit with its recorded SHA-256, laid out both
-levels with the files of ``runs/release-1.4.sha256``, and signed off the
-slice as a release run (SIGNOFF PASS, 29 checks). The top's release run had
-not ended at this commit. Against release 1.2: setup at SS +106.4 and +176.4
+levels with the files of ``runs/release-1.4.sha256``, and signed off both
+levels as release runs (SIGNOFF PASS, slice 29 and top 32 checks, records
+compared). ``make signoff`` passed every step but ``census``, whose one
+failed target is the slice's hold cells. Against release 1.2: setup at SS +106.4 and +176.4
 ps (slice, top), hold at FF +8.2 and +9.1 ps, flat +92.2 and +9.1 ps, hold
 cells 1,243 and 2,925 (805 and 1,142), standard-cell area 28,687.0 um2
 (+2.5%), drop at most 1.629%, throughput 0.853 and merges of 35 cycles as

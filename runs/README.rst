@@ -786,12 +786,12 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - ``release-1.4.rst``
    * - ``release-1.4``
      - ``mazurka``
-     - release run, not ended at this commit
-     - +176.4 [#layoutonly]_
-     - 0
-     - +9.1 [#layoutonly]_
+     - release run, PASS
+     - +176.4
+     - 0 [#tns]_
+     - +9.1
      - 13
-     - [#nodrc]_
+     - 0 [#drc]_
      - 138,312
      - ``release-1.4.rst``
 
@@ -1170,5 +1170,5 @@ Commands
    ``scripts/release.sh 8 14`` on commit ``47c9a26`` in a clean clone (record
    Release 1.4): release 1.2 rebuilt at its commit, both levels laid out with
    the files of ``runs/release-1.4.sha256``, the slice's release run SIGNOFF
-   PASS (29 checks), the hand-off and its check passed, and the top's release
-   run still in ``faults`` when the record was written.
+   PASS (29 checks), the top's SIGNOFF PASS (32 checks), the hand-off and its
+   check and every later step passed but ``census`` (the slice's hold cells).

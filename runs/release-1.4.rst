@@ -193,18 +193,26 @@ signoff``:
 * ``signoff run signoff/search_slice_1.4.toml --release -j 7``: SIGNOFF PASS,
   29 checks, ``lock`` and ``record`` (19 of 19) passed (1,986 s).
 * ``make handoff`` and ``make handoff-check`` passed (1,260 s and 1,142 s).
-* ``signoff run signoff/mazurka_1.4.toml --release -j 8``: not ended when
-  this record was written, at 11:45 UTC, in its ``faults`` check.
+* ``signoff run signoff/mazurka_1.4.toml --release -j 8``: SIGNOFF PASS,
+  32 checks (antenna and rebuilt not applicable), ``lock``, ``frozen``,
+  ``levels``, ``goals``, ``faults`` (10 of 10) and ``record`` (20 of 20)
+  passed, with 0 markers judged in 286 of the top's 1,428 DRC windows (6,527
+  s).
+* Flat timing, the floorplan checks, the drop, ``make verify`` on release
+  1.4's sources and netlists, the counter clear's bench and the hold census
+  passed, with the figures above.
+* ``census`` failed, as listed: 2 of 3 targets met, the slice's hold cells
+  1,243 against 550. Standard-cell area 28,686.95 um2 against 27,984.44
+  (+2.5%), standard-cell power 30.200 mW against 29.838 (+1.2%), SRAMs 157.0
+  mW (estimates).
 
-The steps after the top's run (flat timing, the floorplan checks, the drop,
-``make verify``, the counter clear's bench, the hold census and the census)
-and the second draw of the top's DRC windows had not run. Their figures
-above are of the same layouts, made by hand (run ``implement-1.4``).
+The second draw of the top's DRC windows, with seed 14, was still running
+when this record was written.
 
 What was not checked
 --------------------
 
-* The top's release run, as above.
+* The second draw of the top's DRC windows, as above.
 * A local run of the whole CI script: its layout steps passed one by one,
   and its bench, mutants and coverage are the sign-off checks named above.
 * Crosstalk, and the SRAMs' power, which is estimated.
