@@ -156,9 +156,10 @@ u_slice2   1.915%  1.303%
 u_slice3   1.549%  1.470%
 =========  ======  ======
 
-``make verify BUILD=build/r13`` passed on the final netlists (cache hit 8
-cycles, longest merge 36 cycles, four-state reset, BIST of all 22 SRAMs,
-scan shift), and so did ``make verify-counter-clear`` on the top's final
+``make verify BUILD=build/r13`` passed: the cache hit (8 cycles), the
+longest merge (36 cycles) and the RTL half of the four-state reset check on
+release 1.0's RTL, and the netlist half of the reset check, BIST of all 22
+SRAMs and scan shift on the final netlists. So did ``make verify-counter-clear`` on the top's final
 netlist. Area, power and hold cells against release 1.2 (sign-off's power at
 peak load, the census of ``scripts/breakdown.py``) are in the README and in
 the table below.
