@@ -44,8 +44,10 @@ first pick is the lowest, as before.
 A result therefore waits for at most the results of the other seven slots of
 its slice that ended before it. The return buffer of a slice holds one batch
 (``RETURN_BATCHES`` is 1), and the cache's invalidation pick is served in
-every cycle without a fill, so neither needs a turn. The batch packer already
-sends its oldest complete buffer first.
+every cycle without a fill, so neither needs a turn. The batch packer's send
+and the visited filter's choice between a clear and a held line are changed
+by release 1.5's patches (``eco/oldest_batch``), whose notes say how they
+pick.
 
 The fairness run
 ----------------
