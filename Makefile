@@ -174,10 +174,10 @@ $(TOP)/mazurka_slow.lib $(TOP)/mazurka_typical.lib $(TOP)/mazurka_fast.lib: $(TO
 
 top-route: $(TOP)/final.odb $(TOP)/final.gds
 
-# Releases 1.2 to 1.4 synthesize patched copies of the sources, which are
+# Releases 1.2 to 1.5 synthesize patched copies of the sources, which are
 # written first
 include flow/sources.mk
-ifneq ($(filter 1.2 1.3 1.4,$(FLOW_RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4 1.5,$(FLOW_RELEASE)),)
 $(SLICE)/synth.inputs $(TOP)/synth.inputs: $(RELEASE_SRC)/design.json
 endif
 
@@ -190,6 +190,15 @@ r14: rr-sources
 	@$(MAKE) --no-print-directory BUILD=$(R14) FLOW_RELEASE=1.4 RELEASE_SRC=$(RR_SRC) $(R14_GOALS)
 r14-%: rr-sources
 	@$(MAKE) --no-print-directory BUILD=$(R14) FLOW_RELEASE=1.4 RELEASE_SRC=$(RR_SRC) $*
+
+# Release 1.5 in a build folder of its own, in the same way
+R15 := $(BUILD)/r15
+R15_GOALS ?= slice-route top-route
+.PHONY: r15
+r15: r15-sources
+	@$(MAKE) --no-print-directory BUILD=$(R15) FLOW_RELEASE=1.5 RELEASE_SRC=$(OB_SRC) $(R15_GOALS)
+r15-%: r15-sources
+	@$(MAKE) --no-print-directory BUILD=$(R15) FLOW_RELEASE=1.5 RELEASE_SRC=$(OB_SRC) $*
 
 # Bump map for the top's outline, written again only when the outline changes
 bump-map: $(TOP)/floorplan.odb
@@ -222,9 +231,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := search_slice mazurka
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-# The views come from release 1.4's build folder, unless
+# The views come from release 1.5's build folder, unless
 # HANDOFF_RELEASE_BUILD and HANDOFF_GRADE name another build and speed grade
-HANDOFF_RELEASE_BUILD ?= $(R14)
+HANDOFF_RELEASE_BUILD ?= $(R15)
 HANDOFF_GRADE         ?=
 HR := $(HANDOFF_RELEASE_BUILD)
 VIEWS_search_slice := $(HR)/search_slice/final.gds $(HR)/search_slice/search_slice.lef \
@@ -291,10 +300,10 @@ handoff-check:
 	done; exit $$failed
 
 # Flat timing of both levels, each mode and corner in a session of its own,
-# on release 1.4 unless FLAT_ROOT names another build folder
+# on release 1.5 unless FLAT_ROOT names another build folder
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 .PHONY: flat
-FLAT_ROOT ?= $(R14)
+FLAT_ROOT ?= $(R15)
 FLAT_GRADE ?=
 flat: $(FLAT_ROOT)/search_slice/final.odb $(FLAT_ROOT)/mazurka/final.odb
 	@mkdir -p $(BUILD)/flat; failed=0; \
@@ -329,26 +338,28 @@ scan-enable: $(TOP)/final.odb
 	  || { tail -5 $(BUILD)/flow/scan_enable.log; echo "scan-enable: failed, see $(BUILD)/flow/scan_enable.log"; exit 1; }
 	@grep -E '^scan_en:' $(BUILD)/flow/scan_enable.log
 
-# Drop of each slice placement, from the sign-off runs of release 1.4
+# Drop of each slice placement, from the sign-off runs of release 1.5
 .PHONY: drop
-DROP_SLICE ?= $(BUILD)/signoff/search_slice_1.4
-DROP_TOP   ?= $(BUILD)/signoff/mazurka_1.4
+DROP_SLICE ?= $(BUILD)/signoff/search_slice_1.5
+DROP_TOP   ?= $(BUILD)/signoff/mazurka_1.5
 DROP_LIMITS ?= signoff/mazurka.limits.toml
 drop:
 	tclsh scripts/placement_drop.tcl $(DROP_SLICE) $(DROP_TOP) $(DROP_LIMITS)
 
-# Whole sign-off of release 1.4: release 1.2 rebuilt at its own commit and
-# compared with its recorded files, both levels of release 1.4 built to GDS
-# and signed off, the top's abstract compared with release 1.2's, then flat
-# timing, the floorplan checks, the drop of each placement, the project's own
-# checks on release 1.4's sources and netlists, the hold census and the area
-# and power census against release 1.2's. The slice's sign-off runs beside
-# the top's layout. It goes on past a failure and lists what failed.
+# Whole sign-off of release 1.5: release 1.4 rebuilt and compared with its
+# recorded files, both levels of release 1.5 built to GDS and signed off, the
+# top's abstract compared with release 1.4's, then flat timing, the floorplan
+# checks, the drop of each placement, the project's own checks on release
+# 1.5's sources and netlists, the hold census and the area and power census
+# against release 1.2's. The slice's sign-off runs beside the top's layout.
+# It goes on past a failure and lists what failed.
 #
 # SIGNOFF_RELEASE=1 makes both sign-off runs release runs (--release: the
 # release bars, with the lock judged and nothing open), so that a release run
-# judges each level once. SIGNOFF_HANDOFF=1 writes the hand-off views and
-# checks them beside the top's sign-off.
+# judges each level once. SIGNOFF_RECORD names the levels whose run writes its
+# figures to runs/signoff.csv in place of comparing them (--record).
+# SIGNOFF_HANDOFF=1 writes the hand-off views and checks them beside the top's
+# sign-off.
 RELEASE_1.2_COMMIT := 7aa39da34f3a7ace16b69362ea12b7d96967872b
 REFERENCE          := $(BUILD)/reference
 REFERENCE_THREADS  := 8
@@ -356,53 +367,54 @@ SLICE_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS   ?= 11
 SIGNOFF_RELEASE    ?=
 SIGNOFF_HANDOFF    ?=
-R14_SIGNOFF := $(BUILD)/signoff
+SIGNOFF_RECORD     ?=
+R15_SIGNOFF := $(BUILD)/signoff
 CENSUS := $(BUILD)/census
 SIGNOFF_FLAGS := $(if $(SIGNOFF_RELEASE),--release)
+record_flag = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 .PHONY: signoff reference abstract census
 signoff:
 	@failed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; start=$$SECONDS; \
 	  if "$$@"; then echo "signoff: $$name passed ($$((SECONDS - start)) s)"; \
 	  else echo "signoff: $$name FAILED ($$((SECONDS - start)) s)"; failed="$$failed $$name"; return 1; fi; }; \
-	step reference $(MAKE) --no-print-directory reference; \
-	step slice-layout $(MAKE) --no-print-directory r14 R14_GOALS=slice-route; \
-	mkdir -p $(R14_SIGNOFF); rm -f $(R14_SIGNOFF)/slice.failed; \
-	( step slice-signoff signoff run signoff/search_slice_1.4.toml $(SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) --out $(R14_SIGNOFF)/search_slice_1.4 \
-	    || echo slice-signoff > $(R14_SIGNOFF)/slice.failed ) & slice_run=$$!; \
-	step top-layout $(MAKE) --no-print-directory r14 R14_GOALS="top-route $(R14)/mazurka/mazurka.lef"; \
+	step release-1.4 $(MAKE) --no-print-directory release-1.4; \
+	step slice-layout $(MAKE) --no-print-directory r15 R15_GOALS=slice-route; \
+	mkdir -p $(R15_SIGNOFF); rm -f $(R15_SIGNOFF)/slice.failed; \
+	( step slice-signoff signoff run signoff/search_slice_1.5.toml $(SIGNOFF_FLAGS) $(call record_flag,search_slice) -j $(SLICE_SIGNOFF_JOBS) --out $(R15_SIGNOFF)/search_slice_1.5 \
+	    || echo slice-signoff > $(R15_SIGNOFF)/slice.failed ) & slice_run=$$!; \
+	step top-layout $(MAKE) --no-print-directory r15 R15_GOALS="top-route $(R15)/mazurka/mazurka.lef"; \
 	step abstract $(MAKE) --no-print-directory abstract; \
-	wait $$slice_run; if [ -f $(R14_SIGNOFF)/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
-	rm -f $(R14_SIGNOFF)/handoff.failed; handoff_run=""; \
+	wait $$slice_run; if [ -f $(R15_SIGNOFF)/slice.failed ]; then failed="$$failed slice-signoff"; fi; \
+	rm -f $(R15_SIGNOFF)/handoff.failed; handoff_run=""; \
 	if [ -n "$(SIGNOFF_HANDOFF)" ]; then \
-	  ( step handoff $(MAKE) --no-print-directory handoff THREADS=2 || echo handoff >> $(R14_SIGNOFF)/handoff.failed; \
-	    step handoff-check $(MAKE) --no-print-directory handoff-check THREADS=2 HANDOFF_JOBS=2 || echo handoff-check >> $(R14_SIGNOFF)/handoff.failed ) & \
+	  ( step handoff $(MAKE) --no-print-directory handoff THREADS=2 || echo handoff >> $(R15_SIGNOFF)/handoff.failed; \
+	    step handoff-check $(MAKE) --no-print-directory handoff-check THREADS=2 HANDOFF_JOBS=2 || echo handoff-check >> $(R15_SIGNOFF)/handoff.failed ) & \
 	  handoff_run=$$!; \
 	fi; \
-	step top-signoff signoff run signoff/mazurka_1.4.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(R14_SIGNOFF)/mazurka_1.4; \
+	step top-signoff signoff run signoff/mazurka_1.5.toml $(SIGNOFF_FLAGS) $(call record_flag,mazurka) -j $(TOP_SIGNOFF_JOBS) --out $(R15_SIGNOFF)/mazurka_1.5; \
 	if [ -n "$$handoff_run" ]; then wait $$handoff_run; fi; \
-	if [ -f $(R14_SIGNOFF)/handoff.failed ]; then failed="$$failed $$(cat $(R14_SIGNOFF)/handoff.failed | tr '\n' ' ')"; fi; \
+	if [ -f $(R15_SIGNOFF)/handoff.failed ]; then failed="$$failed $$(cat $(R15_SIGNOFF)/handoff.failed | tr '\n' ' ')"; fi; \
 	step flat $(MAKE) --no-print-directory flat; \
-	step slice-check $(MAKE) --no-print-directory r14 R14_GOALS=final-check-search_slice; \
-	step top-check $(MAKE) --no-print-directory r14 R14_GOALS=final-check-mazurka; \
+	step slice-check $(MAKE) --no-print-directory r15 R15_GOALS=final-check-search_slice; \
+	step top-check $(MAKE) --no-print-directory r15 R15_GOALS=final-check-mazurka; \
 	step drop $(MAKE) --no-print-directory drop; \
-	step verify $(MAKE) --no-print-directory r14 R14_GOALS=verify VERIFY_DESIGN=$(RR_SRC)/design.json; \
+	step verify $(MAKE) --no-print-directory r15 R15_GOALS=verify VERIFY_DESIGN=$(OB_SRC)/design.json; \
 	step verify-counter-clear $(MAKE) --no-print-directory verify-counter-clear; \
-	step hold-census $(MAKE) --no-print-directory r14 R14_GOALS=hold-census; \
+	step hold-census $(MAKE) --no-print-directory r15 R15_GOALS=hold-census; \
 	step census $(MAKE) --no-print-directory census; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # Release 1.2 rebuilt at its own commit and compared with its recorded files,
-# at the thread count that they were recorded at. Its top is the start of
-# release 1.4's [frozen] table.
+# at the thread count that they were recorded at, outside make signoff
 reference:
 	scripts/build_at.sh $(RELEASE_1.2_COMMIT) $(REFERENCE) release-1.2 THREADS=$(REFERENCE_THREADS)
 
-# The top of release 1.4 keeps release 1.2's abstract
-abstract: $(REFERENCE)/r12/mazurka/mazurka.lef $(R14)/mazurka/mazurka.lef
+# The top of release 1.5 keeps release 1.4's abstract
+abstract: $(R14)/mazurka/mazurka.lef $(R15)/mazurka/mazurka.lef
 	@sha256sum $^
-	@cmp $^ && echo "abstract: the top's LEF of release 1.4 equals release 1.2's"
+	@cmp $^ && echo "abstract: the top's LEF of release 1.5 equals release 1.4's"
 
 # Release 1.4 rebuilt and compared with the files of its release run, which
 # was built with THREADS=8
@@ -413,21 +425,30 @@ release-1.4:
 release-1.4-files:
 	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.4.sha256
 
-# Area, power and hold cells of release 1.4 against release 1.2's census,
-# from the sign-off runs of release 1.4: area at most 5% above, power
+# Release 1.5 rebuilt and compared with the files of its release run, which
+# was built with THREADS=8
+.PHONY: release-1.5 release-1.5-files
+release-1.5:
+	@$(MAKE) --no-print-directory r15 R15_GOALS="slice-route top-route $(R15)/mazurka/mazurka.lef"
+	@$(MAKE) --no-print-directory release-1.5-files
+release-1.5-files:
+	@cd $(BUILD) && sha256sum -c $(HANDOFF_ROOT)/runs/release-1.5.sha256
+
+# Area, power and hold cells of release 1.5 against release 1.2's census,
+# from the sign-off runs of release 1.5: area at most 5% above, power
 # reported with no bound, and release 1.2's hold targets
 census:
 	@mkdir -p $(CENSUS)
 	$(PYTHON_EXE) scripts/breakdown.py table --level search_slice \
-	  --instances $(R14_SIGNOFF)/search_slice_1.4/power/instances.tsv --report $(R14_SIGNOFF)/search_slice_1.4/report.json \
-	  --netlist $(R14)/search_slice/final.v --run release-1.4 -o $(CENSUS)/search_slice-release-1.4.json
-	$(PYTHON_EXE) scripts/breakdown.py table --level mazurka_1.4 \
-	  --instances $(R14_SIGNOFF)/mazurka_1.4/power/instances.tsv --report $(R14_SIGNOFF)/mazurka_1.4/report.json \
-	  --partition $(R14_SIGNOFF)/search_slice_1.4/report.json --netlist $(R14)/mazurka/final.v \
-	  --liberty $(R14)/search_slice/search_slice_typical.lib --run release-1.4 -o $(CENSUS)/mazurka-release-1.4.json
+	  --instances $(R15_SIGNOFF)/search_slice_1.5/power/instances.tsv --report $(R15_SIGNOFF)/search_slice_1.5/report.json \
+	  --netlist $(R15)/search_slice/final.v --run release-1.5 -o $(CENSUS)/search_slice-release-1.5.json
+	$(PYTHON_EXE) scripts/breakdown.py table --level mazurka_1.5 \
+	  --instances $(R15_SIGNOFF)/mazurka_1.5/power/instances.tsv --report $(R15_SIGNOFF)/mazurka_1.5/report.json \
+	  --partition $(R15_SIGNOFF)/search_slice_1.5/report.json --netlist $(R15)/mazurka/final.v \
+	  --liberty $(R15)/search_slice/search_slice_typical.lib --run release-1.5 -o $(CENSUS)/mazurka-release-1.5.json
 	$(PYTHON_EXE) scripts/breakdown.py compare \
 	  --before runs/census/search_slice-release-1.2.json runs/census/mazurka-release-1.2.json \
-	  --after $(CENSUS)/search_slice-release-1.4.json $(CENSUS)/mazurka-release-1.4.json \
+	  --after $(CENSUS)/search_slice-release-1.5.json $(CENSUS)/mazurka-release-1.5.json \
 	  --area-pct -5 --no-power-target
 
 # Floorplan and scan targets on a level's final layout
@@ -448,13 +469,13 @@ picture: $(SLICE)/detail_place.odb $(TOP)/detail_place.odb
 	$(call draw_level,search_slice,$(SLICE)/placed.def,$(BUILD)/search_slice_placed.png,$(SLICE_LEFS))
 	$(call draw_level,mazurka,$(TOP)/placed.def,$(BUILD)/mazurka_placed.png,$(TOP_LEFS))
 
-# Pictures of release 1.4's routed levels, small enough to commit
+# Pictures of release 1.5's routed levels, small enough to commit
 .PHONY: routed-picture
-R14_TOP_LEFS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
-  $(R14)/search_slice/search_slice.lef
-routed-picture: $(R14)/search_slice/final.odb $(R14)/mazurka/final.odb
-	$(call draw_level,search_slice,$(R14)/search_slice/final.def,$(BUILD)/search_slice_1.4_routed.png,$(SLICE_LEFS),420)
-	$(call draw_level,mazurka,$(R14)/mazurka/final.def,$(BUILD)/mazurka_1.4_routed.png,$(R14_TOP_LEFS),900)
+R15_TOP_LEFS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(R15)/search_slice/search_slice.lef
+routed-picture: $(R15)/search_slice/final.odb $(R15)/mazurka/final.odb
+	$(call draw_level,search_slice,$(R15)/search_slice/final.def,$(BUILD)/search_slice_1.5_routed.png,$(SLICE_LEFS),420)
+	$(call draw_level,mazurka,$(R15)/mazurka/final.def,$(BUILD)/mazurka_1.5_routed.png,$(R15_TOP_LEFS),900)
 
 # Protocol models of the cache, outside CI
 model:

@@ -27,9 +27,10 @@ RTL_SLICE_FILES    := $(RTL_LIB) $(wildcard rtl/slice/*.sv)
 RTL_TOP_FILES      := $(RTL_SLICE_FILES) $(wildcard rtl/top/*.sv)
 BLACKBOXES_mazurka := search_slice
 
-# Releases 1.2 to 1.4 build both levels anew from patched sources, those of
-# release 1.1 and, for release 1.4, those with the round-robin picks
-ifneq ($(filter 1.2 1.3 1.4,$(FLOW_RELEASE)),)
+# Releases 1.2 to 1.5 build both levels anew from patched sources, those of
+# release 1.1, for release 1.4 those with the round-robin picks, and for
+# release 1.5 those with the batch packer's pick by age as well
+ifneq ($(filter 1.2 1.3 1.4 1.5,$(FLOW_RELEASE)),)
 RELEASE_SRC        ?= $(BUILD)/eco/counter_clear/src
 RTL_search_slice   ?= $(addprefix $(RELEASE_SRC)/,$(RTL_SLICE_FILES))
 RTL_mazurka        ?= $(addprefix $(RELEASE_SRC)/,$(RTL_TOP_FILES))
@@ -40,8 +41,8 @@ RTL_search_slice   ?= $(RTL_SLICE_FILES)
 RTL_mazurka        ?= $(RTL_TOP_FILES)
 endif
 
-# Release 1.4 is laid out with the settings of release 1.2
-FLOW_SETTINGS = $(if $(filter 1.4,$(FLOW_RELEASE)),1.2,$(FLOW_RELEASE))
+# Releases 1.4 and 1.5 are laid out with the settings of release 1.2
+FLOW_SETTINGS = $(if $(filter 1.4 1.5,$(FLOW_RELEASE)),1.2,$(FLOW_RELEASE))
 export FLOW_SETTINGS
 
 # Release 1.3 is the 900 MHz speed grade, with functional constraints of its own

@@ -50,11 +50,45 @@ $(RR)/faults/%.patch: eco/counter_clear/faults/%.patch
 .PHONY: rr-sources
 rr-sources: $(RR_SRC)/design.json $(RR_FAULTS)
 
+# Release 1.5: release 1.4's sources with the batch packer's pick by age
+OB          := $(BUILD)/oldest_batch
+OB_SRC      := $(OB)/src
+OB_PATCHES  ?= $(RR_PATCHES) eco/oldest_batch/rtl.patch eco/oldest_batch/tb.patch eco/oldest_batch/tb_clear.patch
+
+# Copy the frozen sources, apply the patches in order, and describe each level
+# of the copy
+STAMP_oldest_batch_sources = $(RR_FROZEN) $(OB_PATCHES) scripts/eco_design.py flow/sources.mk
+$(OB_SRC)/design.json: $(OB)/sources.inputs
+	@rm -rf $(OB_SRC); mkdir -p $(OB_SRC)/frozen
+	@tar cf - $(RR_FROZEN) | tar xf - -C $(OB_SRC)/frozen
+	@for patch in $(OB_PATCHES); do patch -s -p1 -d $(OB_SRC)/frozen < $$patch || exit 1; done
+	@mv $(OB_SRC)/frozen/* $(OB_SRC)/ && rmdir $(OB_SRC)/frozen
+	@mv $(OB_SRC)/design.json $(OB_SRC)/design.patched.json
+	@mv $(OB_SRC)/designs/search_slice.json $(OB_SRC)/designs/search_slice.patched.json
+	@$(PYTHON_EXE) scripts/eco_design.py $(OB_SRC)/designs/search_slice.patched.json $(OB_SRC) > $(OB_SRC)/designs/search_slice.json
+	@$(PYTHON_EXE) scripts/eco_design.py $(OB_SRC)/design.patched.json $(OB_SRC) > $@
+	@echo "sources: release 1.5 in $(OB_SRC)"
+
+# The counter clear's faults, for patching this copy
+OB_FAULTS := $(patsubst eco/counter_clear/faults/%,$(OB)/faults/%,$(wildcard eco/counter_clear/faults/*.patch))
+$(OB)/faults/%.patch: eco/counter_clear/faults/%.patch
+	@mkdir -p $(dir $@)
+	@sed 's|build/eco/counter_clear/src/|$(OB_SRC)/|' $< > $@
+
+# Release 1.4's own faults, for patching this copy
+OB_RR_FAULTS := $(patsubst eco/round_robin/faults/%,$(OB)/faults/%,$(wildcard eco/round_robin/faults/*.patch))
+$(OB)/faults/%.patch: eco/round_robin/faults/%.patch
+	@mkdir -p $(dir $@)
+	@sed 's|build/round_robin/src/|$(OB_SRC)/|' $< > $@
+
+.PHONY: r15-sources
+r15-sources: $(OB_SRC)/design.json $(OB_FAULTS) $(OB_RR_FAULTS)
+
 # Full counters and the exact cycle of a clear, on the patched RTL of release
-# 1.4 and on its final netlist
+# 1.5 and on its final netlist
 .PHONY: verify-counter-clear
-CLEAR_DESIGN  ?= $(RR_SRC)/design.json
-CLEAR_NETLIST ?= $(BUILD)/r14/mazurka/final.v
+CLEAR_DESIGN  ?= $(OB_SRC)/design.json
+CLEAR_NETLIST ?= $(BUILD)/r15/mazurka/final.v
 verify-counter-clear: $(CLEAR_DESIGN) $(CLEAR_NETLIST)
 	SIM="$(SIM_RUN)" THREADS=$(THREADS) VERIFY_OUT=$(BUILD)/verif/clear_rtl \
 	  eco/counter_clear/verify_clear.sh RTL $(CLEAR_DESIGN)

@@ -38,26 +38,26 @@ verification() {
   fi
 }
 
-# Lay out release 1.4's slice through global placement, prove its netlist
+# Lay out release 1.5's slice through global placement, prove its netlist
 # against the RTL, then check both levels early
 layout() {
-  local r14="$build/r14"
-  step slice-flow "$make_command" --no-print-directory BUILD="$build" r14-place
-  step slice-equiv "$make_command" --no-print-directory BUILD="$build" EQUIV_NETLIST="$r14/search_slice/global.v" r14-ci-equiv
-  step slice-early signoff run signoff/search_slice_1.4.toml --early "$r14/search_slice/placed.def" --out "$build/signoff/search_slice_1.4-early"
-  step slice-check "$make_command" --no-print-directory BUILD="$build" r14-ci-check
-  step top-synth "$make_command" --no-print-directory BUILD="$build" r14 R14_GOALS="$r14/mazurka/synth.v"
-  step top-early signoff run signoff/mazurka_1.4.toml --early "$r14/mazurka/synth.v" --out "$build/signoff/mazurka_1.4-early"
+  local r15="$build/r15"
+  step slice-flow "$make_command" --no-print-directory BUILD="$build" r15-place
+  step slice-equiv "$make_command" --no-print-directory BUILD="$build" EQUIV_NETLIST="$r15/search_slice/global.v" r15-ci-equiv
+  step slice-early signoff run signoff/search_slice_1.5.toml --early "$r15/search_slice/placed.def" --out "$build/signoff/search_slice_1.5-early"
+  step slice-check "$make_command" --no-print-directory BUILD="$build" r15-ci-check
+  step top-synth "$make_command" --no-print-directory BUILD="$build" r15 R15_GOALS="$r15/mazurka/synth.v"
+  step top-early signoff run signoff/mazurka_1.5.toml --early "$r15/mazurka/synth.v" --out "$build/signoff/mazurka_1.5-early"
 }
 
-# The patched sources of release 1.4, which both configurations name, then
+# The patched sources of release 1.5, which both configurations name, then
 # each level's verification beside the layout
-if step sources "$make_command" --no-print-directory rr-sources; then
-  verification search_slice_1.4 &
-  verification mazurka_1.4 &
+if step sources "$make_command" --no-print-directory r15-sources; then
+  verification search_slice_1.5 &
+  verification mazurka_1.5 &
 else
-  echo "search_slice_1.4-bench search_slice_1.4-mutants search_slice_1.4-coverage" >> "$failed"
-  echo "mazurka_1.4-bench mazurka_1.4-mutants mazurka_1.4-coverage" >> "$failed"
+  echo "search_slice_1.5-bench search_slice_1.5-mutants search_slice_1.5-coverage" >> "$failed"
+  echo "mazurka_1.5-bench mazurka_1.5-mutants mazurka_1.5-coverage" >> "$failed"
 fi
 layout &
 wait

@@ -1,21 +1,24 @@
 #!/usr/bin/env bash
 # Release run
 #
-# Usage: scripts/release.sh [THREADS] [DRC_SEED]   (from a clean checkout, with an empty build folder)
+# Usage: scripts/release.sh [THREADS] [DRC_SEED] [RECORD_LEVELS]
+#        (from a clean checkout, with an empty build folder)
 #
-# Start it early in a session. make signoff rebuilds release 1.2 at its own
-# commit and judges each level of release 1.4 once, as a release run; for
-# release 1.2, with releases 1.0 and 1.1 rebuilt first, it took about two hours
-# and ten minutes on 15 cores (run release-1.2), and the DRC draw alone about
-# 15 minutes at -j 15 (run release-1.2-draw: 900 s).
+# Start it early in a session. make signoff rebuilds release 1.4 and judges
+# each level of release 1.5 once, as a release run; for release 1.4 it took
+# about two and a half hours on 15 cores (run release-1.4). A second draw of
+# the top's DRC windows follows only when DRC_SEED is given, and takes about
+# as long as the top's sign-off. The levels named in RECORD_LEVELS (search_slice,
+# mazurka) write their figures to runs/signoff.csv in place of comparing them.
 
 set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
 cores=$(nproc)
-drc_seed=${2:-4}
-slice_config=signoff/search_slice_1.4.toml
-top_config=signoff/mazurka_1.4.toml
+drc_seed=${2:-}
+record_levels=${3:-}
+slice_config=signoff/search_slice_1.5.toml
+top_config=signoff/mazurka_1.5.toml
 slice_name=$(basename "$slice_config" .toml)
 top_name=$(basename "$top_config" .toml)
 out=build/release
@@ -75,16 +78,21 @@ wait_for_memory() {
 # layout, and the top's beside the hand-off views and their check only, which
 # end before its faults compile their benches.
 wait_for_memory 40
-step make-signoff make signoff THREADS="$threads" SIGNOFF_RELEASE=1 SIGNOFF_HANDOFF=1 \
+step make-signoff make signoff THREADS="$threads" SIGNOFF_RELEASE=1 SIGNOFF_HANDOFF=1 SIGNOFF_RECORD="$record_levels" \
   SLICE_SIGNOFF_JOBS=$((cores - threads)) TOP_SIGNOFF_JOBS=8
+step layouts make release-1.5-files
 for run in "$slice_name" "$top_name"; do
   echo "release: $run | $(python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print("verdict", r["verdict"], "release", r["release"])' \
     "build/signoff/$run/report.json" 2>&1 | tail -n 1)"
 done
 
 # One more draw of the top's DRC windows, alone on the machine
-wait_for_memory 40
-step drc-top signoff run "$top_config" --only drc --seed "$drc_seed" -j "$cores" --out "$out/drc_top_seed$drc_seed"
+if [ -n "$drc_seed" ]; then
+  wait_for_memory 40
+  step drc-top signoff run "$top_config" --only drc --seed "$drc_seed" -j "$cores" --out "$out/drc_top_seed$drc_seed"
+else
+  echo "release: no second draw of the top's DRC windows, since no seed was given"
+fi
 
 failed="$failed $(cat "$out"/*.failed 2> /dev/null | tr '\n' ' ')"
 failed=$(echo $failed)

@@ -1,11 +1,11 @@
-# Search slice, release 1.4: sign-off configuration
+# Search slice, release 1.5: sign-off configuration
 include = "signoff/search_slice.limits.toml"
-design = "build/round_robin/src/designs/search_slice.json"
+design = "build/oldest_batch/src/designs/search_slice.json"
 
 [files]
-synth = "build/r14/search_slice/synth.v"
-def = "build/r14/search_slice/final.def"
-gds = "build/r14/search_slice/final.gds"
+synth = "build/r15/search_slice/synth.v"
+def = "build/r15/search_slice/final.def"
+gds = "build/r15/search_slice/final.gds"
 
 [[mode]]
 name = "func"
