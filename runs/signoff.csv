@@ -140,6 +140,23 @@ search_slice_1.4,setup_slack_ns,0.106351
 search_slice_1.4,synth_cells,27752
 search_slice_1.4,timed_endpoints,44902
 search_slice_1.4,wire_length_um,227470
+search_slice_1.5,bench_distances_per_cycle,0.833
+search_slice_1.5,bench_merge_cycles,35
+search_slice_1.5,bench_peak_end_ns,3440
+search_slice_1.5,bench_peak_start_ns,2800
+search_slice_1.5,bench_unpadded_distances_per_cycle,0.746
+search_slice_1.5,cell_area_um2,5520.83
+search_slice_1.5,core_area_um2,18671.7
+search_slice_1.5,die_area_um2,18671.7
+search_slice_1.5,excepted_endpoints,0
+search_slice_1.5,exceptions,1
+search_slice_1.5,hold_slack_ns,0.012115
+search_slice_1.5,period_ns,1.25
+search_slice_1.5,power_mw,34.0731
+search_slice_1.5,setup_slack_ns,0.131488
+search_slice_1.5,synth_cells,27831
+search_slice_1.5,timed_endpoints,44910
+search_slice_1.5,wire_length_um,232685
 search_slice_900,bench_distances_per_cycle,0.838
 search_slice_900,bench_merge_cycles,35
 search_slice_900,bench_peak_end_ns,2488.6
