@@ -63,7 +63,7 @@ the most requests that passed one waiting query.
 Sign-off allows a bench twelve runs, so the case of the packer's fault is
 the third phase of the run ``+test=random +seed=11 +fairness``, after the
 fairness phase. The phase powers the design up, seeds the random numbers
-with 8 (``+batch_seed`` sets another), and keeps all 32 slots busy with L =
+with 1 (``+batch_seed`` sets another), and keeps all 32 slots busy with L =
 64, K = 64 and hop limits of 20 to 40 on a graph of 16M nodes. The memory
 answers in 1 to 8 cycles, the array in 1 to 4, ``qres_ready`` is always high
 and ``dreq_ready`` is high in one cycle of 20. Commands stop at cycle 80,000
@@ -83,8 +83,8 @@ and every result must then leave within 2,000 cycles.
 
 On release 1.4's RTL both phases fail in sign-off's simulator::
 
-    slot 25 of slice 3 passed by 17 requests of other slots of its slice in
-    cycle 6448 of the batch phase (64482 of the run), above 16
+    slot 8 of slice 1 passed by 17 requests of other slots of its slice in
+    cycle 9545 of the batch phase (67579 of the run), above 16
 
     slot 7 took its command in cycle 11256, and 17 results of slots 0 to 6
     of slice 0 have left since without its result, above 16
@@ -115,8 +115,11 @@ Known limits of the checks
   list or for the filter is not checked by the batch check, nor is one with
   both batch slots outstanding. Requests of other slices are not counted.
 * A design that lets a batch be passed 16 times passes. Under seeds 2 and 3
-  of the batch phase release 1.4 reached exactly 16 and passed, and seed 8
-  was chosen because release 1.4 fails early under it.
+  of the batch phase release 1.4 reached exactly 16 and passed. Under seed
+  8 the packer's fault, planted in release 1.5, passed with at most 7
+  requests, since the filter's change moves the traffic. The phase takes
+  seed 1, under which release 1.4 and the fault both fail and release 1.5
+  passes with at most 3. The fault failed under 11 of the seeds 1 to 12.
 * The clear phase watches one slot of one slice, with hop limit 1 and every
   agent at its fastest. Its count starts at slot 7's command, so it includes
   the wait for slot 7's own clear, and a weaker fix that lets a line wait

@@ -279,7 +279,7 @@
 +  // its cycle BATCH_CYCLE_LIMIT.
 +  localparam longint unsigned BATCH_TRAFFIC = 80000;
 +  localparam longint unsigned BATCH_CYCLE_LIMIT = 150000;
-+  localparam int BATCH_SEED = 8;
++  localparam int BATCH_SEED = 1;
 +  localparam int BATCH_READY_PERCENT = 5;
 +
 +  bit batch_sending = 1'b0;
