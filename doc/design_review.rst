@@ -335,9 +335,10 @@ with its failing case. The fix column gives what release 1.4 does.
        21,000, had not left by cycle 420,000. The interface specification
        lets results leave in any order, but not never.
      - High
-     - Every pick of ended or waiting queries, and of memory reads, is round
-       robin from the one after the last served, and a marking pass that
-       waited through one batch goes before the next.
+     - The picks of the drain, the filter clear, the expansion request, the
+       marking pass and the memory read are round robin from the one after
+       the last served, and a marking pass that waited through one batch
+       goes before the next.
      - The bench's overtaking check in every run, and its fairness phase in
        run ``+test=random +seed=11 +fairness``
    * - F2
@@ -348,3 +349,40 @@ with its failing case. The fix column gives what release 1.4 does.
      - ``scan_en`` has its 2.0 ns budget and 0 ps minimum against both
        clocks.
      - Sign-off's mode ``shift`` and ``make scan-enable``
+
+Faults found after release 1.4
+------------------------------
+
+One fault of release 1.4 was reported with its failing case, and a reading
+of every other pick for release 1.5 found a second of the same kind. The fix
+column gives what release 1.5 does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F3
+     - Each slice's batch packer sent the lowest-numbered complete buffer
+       and filled the lowest free one. With all 32 slots busy and
+       ``dreq_ready`` high one cycle in 20, a query with a batch slot free
+       and a batch ready was passed in the reported case by 273 requests of
+       other slots of its slice, for 22,618 cycles.
+     - High
+     - The packer sends the ready buffer that no other ready buffer is
+       older than, so a batch waits for at most the three older ones.
+     - The bench's batch order check in every run, and the batch phase of
+       run ``+test=random +seed=11 +fairness``
+   * - F4
+     - Each slice's visited filter took a pending clear before a neighbor
+       line held at its first ID. Clears of hop-limit-0 commands can follow
+       one another without a gap, and a line then waited for as long as they
+       came. In the bench's clear phase on release 1.4, 17 results of other
+       slots left before the watched query's, and the run failed.
+     - Medium
+     - A held line that has waited through one clear goes before the next.
+     - The clear phase of run ``+test=filter``

@@ -17,50 +17,50 @@ and the runs made on them, unless a figure names a run of a later release.
 Each figure names its run, and the table of runs (Runs) says what each run
 ran. The figures change with every new layout.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is the current 800 MHz release. It is a new implementation of
-both levels, with release 1.2's layout settings and two changes:
+Release 1.5 is the current 800 MHz release. It is a new implementation of
+both levels, with release 1.2's layout settings, at release 1.4's function
+with two picks of each slice changed:
 
-* Results of different queries still leave in any order, but each slice now
-  drains its ended queries in turn, so that a result waits for at most the
-  results of the other seven slots of its slice that ended before it. In
-  release 1.2 a higher slot could wait for as long as its slice had traffic.
-  Memory reads, filter clears, expansion requests and marking passes are
-  also picked in turn.
-* The shift constraints give ``scan_en`` its budget against ``csr_clk`` as
-  well as ``clk`` (section Port timing), so its paths to the register port's
-  scan flops are timed for hold and repaired.
+* Each slice sends its batches to the dot-product array in the order in
+  which they became ready, so that a ready batch waits for at most the three
+  older batches that the slice holds. In release 1.4 a batch could wait for
+  as long as lower buffers were filled again.
+* A neighbor line that waits in the visited filter goes before a second
+  filter clear, so that a stream of commands with hop limit 0 cannot hold
+  it back.
+
+Results of different queries still leave in any order, and each slice
+drains its ended queries in turn, as in release 1.4. Memory reads, filter
+clears, expansion requests and marking passes are also picked in turn.
 
 The top's register port, ports, pins, pin order and outline are release
-1.2's, and its LEF is the same file (SHA-256 ``54b48081...``). The sign-off
-configuration of the top holds them to release 1.2's routed top, rebuilt at
-its own commit, with a ``[frozen]`` table.
+1.4's, and its LEF is the same file as in releases 1.2 and 1.4 (SHA-256
+``54b48081...``). The sign-off configuration of the top holds them to
+release 1.4's routed top, rebuilt from the same commit, with a ``[frozen]``
+table.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Against release 1.2
+     - Against release 1.4
    * - ``mazurka.lef``
      - the same file
    * - ``mazurka.gds``, ``mazurka.v``, ``mazurka_*.spef``, ``mazurka_*.lib``
      - differ: a new layout of the top and of the slice inside it
-   * - ``mazurka_func_*.sdc``
+   * - ``mazurka_func_*.sdc``, ``mazurka_shift_*.sdc``
      - the same constraints
-   * - ``mazurka_shift_*.sdc``
-     - differ: the second input delay of ``scan_en``, against ``csr_clk``
    * - every view of ``search_slice``
-     - differ: a new layout of the slice, 150.336 x 124.2 um in place of
-       149.040 x 124.2 um, with the same 402 signal pins on the same edges
-       and layers at new places along them. The slice is inside the top's
-       views, and a chip does not place it on its own
+     - differ: a new layout of the slice, on the same outline of 150.336 x
+       124.2 um, with the same 402 signal pins on the same edges and layers
+       at new places along them. The slice is inside the top's views, and a
+       chip does not place it on its own
 
-Inside the top, the slices stand 9.504 um in from the die's west and east
-ends, and the top's region keeps its place and width. A chip that holds
-release 1.2 takes release 1.4 by replacing the top's GDS, netlist, SPEF,
-Liberty and shift SDCs, and nothing around the block moves.
+A chip that holds release 1.4 takes release 1.5 by replacing the top's GDS,
+netlist, SPEF and Liberty, and nothing around the block moves.
 
 The 900 MHz grade (release 1.3)
 -------------------------------
@@ -69,7 +69,7 @@ Release 1.3 is the block's 900 MHz speed grade: a new implementation of both
 levels at release 1.1's function that closes timing with the core clock at
 1.111 ns at SS, 0.63 V and 100 C, in the same place of the chip's floorplan.
 Its work is deferred and it has not been released. It is built and signed
-off at commit ``7aa39da``, and when its work resumes it takes release 1.4's
+off at commit ``7aa39da``, and when its work resumes it takes release 1.5's
 sources. The figures below are of the layouts of ``make r13`` at that commit,
 signed off outside a release run.
 
@@ -647,10 +647,10 @@ shift constraints therefore time the paths from ``scan_en`` through the
 scan-enable tree to every scan flop and clock gate of both clocks, as well as
 the shift and capture paths, at the 10 ns shift clocks with the port budget
 of section Port timing. The layout stages read both modes, so every repair
-times them too. On release 1.4's top at FF the worst hold path from
-``scan_en`` leaves +86.7 ps to a ``clk`` flop and +106.7 ps to a ``csr_clk``
-flop (``u_csr_bridge.port_wdata[28]``), on the layout flow's own extraction
-(``make r14-scan-enable``, run record Release 1.4). Sign-off times the same
+times them too. On release 1.5's top at FF the worst hold path from
+``scan_en`` leaves +48.6 ps to a ``clk`` flop (``u_query_port.command_full``)
+and +117.7 ps to a ``csr_clk`` flop (``u_csr_bridge.csr_ack``), on the layout
+flow's own extraction (``make r15-scan-enable``, run record Release 1.5). Sign-off times the same
 paths within its mode ``shift``.
 
 Memory BIST
