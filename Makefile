@@ -357,7 +357,8 @@ drop:
 # SIGNOFF_RELEASE=1 makes both sign-off runs release runs (--release: the
 # release bars, with the lock judged and nothing open), so that a release run
 # judges each level once. SIGNOFF_RECORD names the levels whose run writes its
-# figures to runs/signoff.csv in place of comparing them (--record).
+# figures to runs/signoff.csv in place of comparing them (--record), which
+# sign-off refuses in a release run.
 # SIGNOFF_HANDOFF=1 writes the hand-off views and checks them beside the top's
 # sign-off.
 RELEASE_1.2_COMMIT := 7aa39da34f3a7ace16b69362ea12b7d96967872b

@@ -1,22 +1,21 @@
 #!/usr/bin/env bash
 # Release run
 #
-# Usage: scripts/release.sh [THREADS] [DRC_SEED] [RECORD_LEVELS]
-#        (from a clean checkout, with an empty build folder)
+# Usage: scripts/release.sh [THREADS] [DRC_SEED]   (from a clean checkout, with an empty build folder)
 #
 # Start it early in a session. make signoff rebuilds release 1.4 and judges
 # each level of release 1.5 once, as a release run; for release 1.4 it took
 # about two and a half hours on 15 cores (run release-1.4). A second draw of
 # the top's DRC windows follows only when DRC_SEED is given, and takes about
-# as long as the top's sign-off. The levels named in RECORD_LEVELS (search_slice,
-# mazurka) write their figures to runs/signoff.csv in place of comparing them.
+# as long as the top's sign-off.
+# Each level's figures must already stand in runs/signoff.csv, since a
+# release run compares them and cannot write them.
 
 set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
 cores=$(nproc)
 drc_seed=${2:-}
-record_levels=${3:-}
 slice_config=signoff/search_slice_1.5.toml
 top_config=signoff/mazurka_1.5.toml
 slice_name=$(basename "$slice_config" .toml)
@@ -78,7 +77,7 @@ wait_for_memory() {
 # layout, and the top's beside the hand-off views and their check only, which
 # end before its faults compile their benches.
 wait_for_memory 40
-step make-signoff make signoff THREADS="$threads" SIGNOFF_RELEASE=1 SIGNOFF_HANDOFF=1 SIGNOFF_RECORD="$record_levels" \
+step make-signoff make signoff THREADS="$threads" SIGNOFF_RELEASE=1 SIGNOFF_HANDOFF=1 \
   SLICE_SIGNOFF_JOBS=$((cores - threads)) TOP_SIGNOFF_JOBS=8
 step layouts make release-1.5-files
 for run in "$slice_name" "$top_name"; do
