@@ -4,14 +4,53 @@ Releases
 Mazurka-GSS was first released at 800 MHz as release 1.0. Release 1.1 added
 the counter clear by a functional ECO on release 1.0's routed top, release
 1.2 is a new implementation of both levels at release 1.1's function, with
-less area, power and fewer hold cells, and release 1.4 serves queries in turn
-so that no finished result waits without bound. Release 1.3, a 900 MHz grade
+less area, power and fewer hold cells, release 1.4 serves queries in turn
+so that no finished result waits without bound, and release 1.5 sends each
+slice's batches in the order in which they became ready. Release 1.3, a 900 MHz grade
 of release 1.1's function, is deferred and was not released. Each release
 below is given as it stood when it was made: what changed, the run that
 built and signed it off, its figures against its targets, and what was left
 open. The table of runs (Runs) says what each named run ran, and each run
 record gives the reports behind the figures. The make targets that a section
 names for releases 1.0 to 1.3 run at commit ``7aa39da``.
+
+Release 1.5
+-----------
+
+.. image:: ../runs/mazurka-1.5-routed.png
+   :alt: Routed top level of release 1.5, the slices 9.5 um in from each end
+
+The routed top level of release 1.5 (``make routed-picture``, the layout of
+``make r15``).
+
+Release 1.5 is a new implementation of both levels with release 1.2's
+settings, from release 1.4's sources with the patches of ``eco/oldest_batch``
+(``make r15-sources``), in ``build/r15``. It mends two faults of release 1.4
+(run record Release 1.5):
+
+* each slice's batch packer sent its lowest-numbered complete buffer, so a
+  ready batch could wait for as long as lower buffers were filled again. It
+  now sends the oldest ready buffer, and the bench's batch order check holds
+  every waiting batch to at most 16 requests of other slots of its slice
+* each slice's visited filter took every pending clear before a held
+  neighbor line, so a stream of hop-limit-0 commands could hold a line back.
+  A line that has waited through one clear now goes before the next
+
+The top keeps release 1.4's die, region, pins and LEF, and the slice keeps
+its outline of 150.336 x 124.2 um.
+
+Run ``release-1.5`` (run record Release 1.5) on commit ``f297ed9`` rebuilt
+release 1.4 with its recorded SHA-256, laid out both levels with the files of
+``runs/release-1.5.sha256``, and signed off the slice as a release run
+(SIGNOFF PASS, 29 checks, record 19 of 19). The top is not signed off: its
+release run was refused, since it was asked to write its record, and a whole
+run on the same build passed 30 checks and was stopped for memory in
+``faults`` (``signoff/pending``). Against release 1.4: setup at SS +131.5 ps
+in the slice, flat +139.1 ps, hold at FF +12.1 ps in the slice and +8.8 ps
+flat, hold cells 1,340 and 4,491 (1,243 and 2,925, both targets missed), and
+merges of 35 cycles as before. Sign-off's workload figure fell from 0.853 to
+0.833 distances a cycle at its seed, while over 60 seeds the means are
+0.8320 and 0.8296 (``signoff/pending``).
 
 Release 1.4
 -----------
@@ -59,7 +98,7 @@ Release 1.3 is a 900 MHz grade of release 1.1's function, with the top's
 abstract of release 1.2. It was built and signed off outside a release run at
 commit ``7aa39da`` (run record Implementation of release 1.3), and its work
 was then deferred. It missed the top's hold target (3,327 cells against
-1,256, ``signoff/pending``). When it resumes it takes release 1.4's sources.
+1,256, ``signoff/pending``). When it resumes it takes release 1.5's sources.
 
 Release 1.2
 -----------

@@ -795,6 +795,77 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - 138,312
      - ``release-1.4.rst``
 
+   * - ``implement-1.5``
+     - ``search_slice``
+     - routed and streamed (``make r15``)
+     - +132.9 [#layoutonly]_
+     - 0
+     - +10.0 [#layoutonly]_
+     - 1
+     - [#nodrc]_
+     - 18,672
+     - ``release-1.5.rst``
+   * - ``implement-1.5``
+     - ``mazurka``
+     - routed and streamed (``make r15``)
+     - +139.1 [#layoutonly]_
+     - 0
+     - +8.8 [#layoutonly]_
+     - 17
+     - [#nodrc]_
+     - 138,312
+     - ``release-1.5.rst``
+   * - ``signoff-slice-1.5``
+     - ``search_slice``
+     - sign-off with ``--record``, SIGNOFF PASS
+     - +131.5
+     - 0
+     - +12.1
+     - 1
+     - 0 [#drc]_
+     - 18,672
+     - ``release-1.5.rst``
+   * - ``workload-seeds-1.5``
+     - both benches
+     - workload run at 60 seeds
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - ``release-1.5.rst``
+   * - ``release-1.5-stopped``
+     - both levels
+     - release run, stopped during the slice's sign-off
+     - [#norecord]_
+     - [#norecord]_
+     - [#norecord]_
+     - [#norecord]_
+     - [#norecord]_
+     - [#norecord]_
+     - ``release-1.5.rst``
+   * - ``release-1.5``
+     - ``search_slice``
+     - release run, PASS
+     - +131.5
+     - 0 [#tns]_
+     - +12.1
+     - 1
+     - 0 [#drc]_
+     - 18,672
+     - ``release-1.5.rst``
+   * - ``release-1.5``
+     - ``mazurka``
+     - whole sign-off run, stopped for memory in ``faults``
+     - +139.1 [#layoutonly]_
+     - 0 [#tns]_
+     - +8.8 [#layoutonly]_
+     - 17
+     - 0 [#drc]_
+     - 138,312
+     - ``release-1.5.rst``
+
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
 .. [#placed] The run stopped after detailed placement, before routing, so it
@@ -1172,3 +1243,40 @@ Commands
    the files of ``runs/release-1.4.sha256``, the slice's release run SIGNOFF
    PASS (29 checks), the top's SIGNOFF PASS (32 checks), the hand-off and its
    check and every later step passed but ``census`` (the slice's hold cells).
+
+``implement-1.5``
+   ``make r15 THREADS=8``, the slice and then the top, with release 1.2's
+   settings. The top's LEF equals release 1.4's. Flat timing, the floorplan
+   checks, ``make verify`` on release 1.5's sources and netlists and the hold
+   census ran on these layouts, which run ``release-1.5`` rebuilt with the
+   same DEFs and netlists (``runs/release-1.5.sha256``).
+
+``signoff-slice-1.5``
+   ``signoff run signoff/search_slice_1.5.toml --record -j 7`` on slice
+   ``implement-1.5``: SIGNOFF PASS, 28 checks, and the slice's rows of
+   ``signoff.csv``. Its bench was release 1.4's, without the batch and clear
+   phases, whose workload run gives the same figures.
+
+``workload-seeds-1.5``
+   ``scripts/workload_seeds.sh`` with 60 seeds on the benches that sign-off
+   built for runs ``release-1.4`` and ``signoff-slice-1.5``, and the same
+   workload run on benches built alike with only the packer's or only the
+   filter's change (record Release 1.5, section Workload).
+
+``release-1.5-stopped``
+   ``scripts/release.sh 8 "" mazurka`` on commit ``e56411a``, stopped after
+   45 minutes, in the slice's sign-off, when a direct run of the fairness
+   run with the packer's fault planted found that the bench passed under
+   the batch phase's seed 8. The seed became 1 at commit ``f297ed9``.
+
+``release-1.5``
+   ``scripts/release.sh 8 "" mazurka`` on commit ``f297ed9`` in a clean clone
+   (record Release 1.5): release 1.4 rebuilt with its recorded SHA-256, both
+   levels laid out with the files of ``runs/release-1.5.sha256``, the slice's
+   release run SIGNOFF PASS (29 checks, record 19 of 19), the top's release
+   run refused (``--release`` with ``--record``), and flat timing, the
+   floorplan checks, ``make verify``, the counter clear's bench, the hold
+   census and the hand-off passed. ``drop`` and ``census`` failed for want of
+   the top's report. Then ``signoff run signoff/mazurka_1.5.toml --record -j
+   8`` on the same build passed 30 checks and was stopped by the kernel for
+   memory in ``faults``, and ``--only faults -j 3`` ran alone: still running when this was written.
