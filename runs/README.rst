@@ -1279,4 +1279,4 @@ Commands
    census and the hand-off passed. ``drop`` and ``census`` failed for want of
    the top's report. Then ``signoff run signoff/mazurka_1.5.toml --record -j
    8`` on the same build passed 30 checks and was stopped by the kernel for
-   memory in ``faults``, and ``--only faults -j 3`` ran alone: still running when this was written.
+   memory in ``faults``, and ``--only faults -j 3`` ran alone: PASS, 11 of 11 faults caught, among them the packer's, in 1,876 s.

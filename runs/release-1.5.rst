@@ -188,9 +188,11 @@ applicable), among them ``frozen`` against release 1.4's top, ``levels``,
 286 of the 1,428 windows. In ``faults``, with ten fault benches compiling
 side by side, the kernel stopped the run for memory (sign-off's own process
 held 9.2 GB) at 20:44, before it wrote its report and figures. ``faults``
-then ran alone at ``-j 3`` on the same build: still running when this was written.
+then ran alone at ``-j 3`` on the same build: PASS, 11 of 11 faults caught, among them the packer's, in 1,876 s.
 
-The top is therefore not signed off (``signoff/pending``), and its area,
+Every check of the top has therefore passed on this build, but in two runs,
+neither of them a release run, so the top is not signed off
+(``signoff/pending``), and its area,
 power, drop, coverage and mutant figures were not written. The surviving
 mutants that the run listed:
 
