@@ -53,6 +53,24 @@ mazurka_1.4,setup_slack_ns,0.176358
 mazurka_1.4,synth_cells,33287
 mazurka_1.4,timed_endpoints,56962
 mazurka_1.4,wire_length_um,687981
+mazurka_1.5,bench_distances_per_cycle,0.833
+mazurka_1.5,bench_merge_cycles,35
+mazurka_1.5,bench_peak_end_ns,3440
+mazurka_1.5,bench_peak_start_ns,2800
+mazurka_1.5,bench_unpadded_distances_per_cycle,0.746
+mazurka_1.5,cell_area_um2,7031.48
+mazurka_1.5,core_area_um2,138312
+mazurka_1.5,die_area_um2,138312
+mazurka_1.5,excepted_endpoints,22488
+mazurka_1.5,exceptions,13
+mazurka_1.5,hold_slack_ns,0.008557
+mazurka_1.5,max_delays_ns,29.5
+mazurka_1.5,period_ns,1.25
+mazurka_1.5,power_mw,186.631
+mazurka_1.5,setup_slack_ns,0.149559
+mazurka_1.5,synth_cells,33287
+mazurka_1.5,timed_endpoints,56962
+mazurka_1.5,wire_length_um,677757
 mazurka_900,bench_distances_per_cycle,0.838
 mazurka_900,bench_merge_cycles,35
 mazurka_900,bench_peak_end_ns,2488.6
