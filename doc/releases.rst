@@ -42,15 +42,20 @@ its outline of 150.336 x 124.2 um.
 Run ``release-1.5`` (run record Release 1.5) on commit ``f297ed9`` rebuilt
 release 1.4 with its recorded SHA-256, laid out both levels with the files of
 ``runs/release-1.5.sha256``, and signed off the slice as a release run
-(SIGNOFF PASS, 29 checks, record 19 of 19). The top is not signed off: its
-release run was refused, since it was asked to write its record, and a whole
-run on the same build passed 30 checks and was stopped for memory in
-``faults`` (``signoff/pending``). Against release 1.4: setup at SS +131.5 ps
-in the slice, flat +139.1 ps, hold at FF +12.1 ps in the slice and +8.8 ps
-flat, hold cells 1,340 and 4,491 (1,243 and 2,925, both targets missed), and
-merges of 35 cycles as before. Sign-off's workload figure fell from 0.853 to
-0.833 distances a cycle at its seed, while over 60 seeds the means are
-0.8320 and 0.8296 (``signoff/pending``).
+(SIGNOFF PASS, 29 checks, record 19 of 19). The top's release run there was
+refused, since it was asked to write its record as well. In a later session
+a new build of commit ``a2b0f8d`` gave the same files, a run with
+``--record`` wrote the top's figures (commit ``402aaf1``), and run
+``release-1.5-top`` signed off the top as a release run on that build
+(SIGNOFF PASS, 32 checks, record 20 of 20, faults 11 of 11).
+
+Against release 1.4: setup at SS +131.5 ps in the slice, +149.6 ps in the
+top and +139.1 ps flat, hold at FF +12.1, +8.6 and +8.8 ps, cell area of the
+whole design 29,114.8 um2 against 28,687.0, the worst drop at 1.25 times
+peak power 1.751% against 1.629%, hold cells 1,340 and 4,491 (1,243 and
+2,925, both targets missed), and merges of 35 cycles as before. Sign-off's
+workload figure fell from 0.853 to 0.833 distances a cycle at its seed,
+while over 60 seeds the means are 0.8320 and 0.8296 (``signoff/pending``).
 
 Release 1.4
 -----------

@@ -865,6 +865,36 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - 0 [#drc]_
      - 138,312
      - ``release-1.5.rst``
+   * - ``signoff-slice-1.5b``
+     - ``search_slice``
+     - sign-off, SIGNOFF PASS
+     - +131.5
+     - 0 [#tns]_
+     - +12.1
+     - 1
+     - 0 [#drc]_
+     - 18,672
+     - ``release-1.5.rst``
+   * - ``signoff-top-1.5``
+     - ``mazurka``
+     - sign-off of the recorded figures with ``--record``
+     - +149.6
+     - 0 [#tns]_
+     - +8.6
+     - 17
+     - [#nodrc]_
+     - 138,312
+     - ``release-1.5.rst``
+   * - ``release-1.5-top``
+     - ``mazurka``
+     - release run, PASS
+     - +149.6
+     - 0 [#tns]_
+     - +8.6
+     - 17
+     - 0 [#drc]_
+     - 138,312
+     - ``release-1.5.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -1279,4 +1309,29 @@ Commands
    census and the hand-off passed. ``drop`` and ``census`` failed for want of
    the top's report. Then ``signoff run signoff/mazurka_1.5.toml --record -j
    8`` on the same build passed 30 checks and was stopped by the kernel for
-   memory in ``faults``, and ``--only faults -j 3`` ran alone: PASS, 11 of 11 faults caught, among them the packer's, in 1,876 s.
+   memory in ``faults``, and ``--only faults -j 3`` ran alone: PASS, 11 of
+   11 faults caught, among them the packer's, in 1,876 s.
+
+``signoff-slice-1.5b``
+   ``signoff run signoff/search_slice_1.5.toml -j 7`` on commit ``a2b0f8d``,
+   in a clean clone on a new machine, whose ``make release-1.4`` and ``make
+   r15`` at THREADS=8 gave the files of ``runs/release-1.4.sha256`` and
+   ``runs/release-1.5.sha256``: SIGNOFF PASS, 29 checks, record 19 of 19. Not
+   a release run; the slice's release run is ``release-1.5``. The top's
+   ``levels`` check read this report.
+
+``signoff-top-1.5``
+   ``signoff run signoff/mazurka_1.5.toml --record --only
+   size,placement,frozen,slack,bench,routing,exceptions,constrained,power -j
+   8`` on the same build: 8 checks passed, 17 figures written, and ``power``
+   failed, because it ran before run ``signoff-slice-1.5b`` had written the
+   slice's report. ``--record --only power -j 8`` then passed and wrote the
+   power. The top's rows of ``signoff.csv`` (commit ``402aaf1``).
+
+``release-1.5-top``
+   ``signoff run signoff/mazurka_1.5.toml --release -j 6`` on commit
+   ``402aaf1``, in the same clone, brought up to that commit, and build:
+   SIGNOFF PASS, 32 checks, ``lock``, ``record`` (20 of 20) and ``faults``
+   (11 of 11) among them, in 70 minutes, alone on the machine. Then ``make
+   drop`` passed and ``make census`` failed on the listed hold targets alone
+   (record Release 1.5, section Release run of the top).

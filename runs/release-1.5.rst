@@ -108,22 +108,22 @@ region and pins, and its LEF is the same file (SHA-256 ``54b48081...``).
      - Release 1.5
    * - Setup at SS: slice, top, flat (``make flat``)
      - +106.4, +176.4, +92.2 ps
-     - +131.5, +139.1 (layout), +139.1 ps
+     - +131.5, +149.6, +139.1 ps
    * - Hold at FF: slice, top, flat
      - +8.2, +9.1, +9.1 ps
-     - +12.1, +8.8 (layout), +8.8 ps
+     - +12.1, +8.6, +8.8 ps
    * - Hold cells (hold census): slice, top
      - 1,243, 2,925
      - 1,340, 4,491
    * - Cell area: slice, top, whole design
      - 5,447.8, 6,895.6, 28,687.0 um2
-     - 5,520.8 um2, top and whole design not written
+     - 5,520.8, 7,031.5, 29,114.8 um2
    * - Power at peak load: slice, top with slices and SRAMs
      - 34.25, 187.22 mW
-     - 34.07 mW, top not written
+     - 34.07, 186.63 mW
    * - Worst drop at 1.25 times peak power (``make drop``)
      - 1.629% (``u_slice0``, VDD)
-     - not written (the top's ``ir`` check passed)
+     - 1.751% (``u_slice1``, VSS)
    * - SLVT share (floorplan checks): slice, top
      - 0.8%, 2.1%
      - 0.1%, 0.5%
@@ -190,11 +190,12 @@ side by side, the kernel stopped the run for memory (sign-off's own process
 held 9.2 GB) at 20:44, before it wrote its report and figures. ``faults``
 then ran alone at ``-j 3`` on the same build: PASS, 11 of 11 faults caught, among them the packer's, in 1,876 s.
 
-Every check of the top has therefore passed on this build, but in two runs,
-neither of them a release run, so the top is not signed off
-(``signoff/pending``), and its area,
-power, drop, coverage and mutant figures were not written. The surviving
-mutants that the run listed:
+Every check of the top had therefore passed on this build, but in two runs,
+neither of them a release run, so the top was not signed off in run
+``release-1.5``, and it wrote none of the top's figures. The top's release
+run followed in a later session (section Release run of the top). The
+surviving mutants that the run listed, the same four as in that release
+run:
 
 ::
 
@@ -213,14 +214,73 @@ passed under the batch phase's seed 8, so the top's ``faults`` check would
 have failed. The seed became 1 (section The batch packer's pick), and the
 run was started again from an empty build folder.
 
+Release run of the top
+----------------------
+
+The session after run ``release-1.5`` had a new machine with an empty build
+folder. In a clean clone of commit ``a2b0f8d`` beside the locked specification
+(``signoff lock``: ``LOCK PASS``), with ``build`` a link to a new folder:
+
+* ``make release-1.4 THREADS=8`` rebuilt release 1.4, with the five files of
+  ``runs/release-1.4.sha256``, and ``make r15`` at THREADS=8 laid out both
+  levels, with the five files of ``runs/release-1.5.sha256``. The top's LEF
+  again equals release 1.4's (``make abstract``).
+* Run ``signoff-slice-1.5b``, ``signoff run signoff/search_slice_1.5.toml -j
+  7``: SIGNOFF PASS, 29 checks, record 19 of 19. It is not a release run; it
+  gives the top's ``levels`` check a report on this build.
+* Run ``signoff-top-1.5``, ``signoff run signoff/mazurka_1.5.toml --record
+  --only size,placement,frozen,slack,bench,routing,exceptions,constrained,power
+  -j 8``, which wrote 17 of the top's 18 figures. Its ``power`` check ran
+  before the slice's run had written its report, and failed::
+
+      ERROR power        0 of 1 items passed, 550 s
+              error run: macro.report: there is no file build/signoff/search_slice_1.5/report.json
+
+  ``--record --only power -j 8`` then passed and wrote ``power_mw``. The 18
+  rows are in ``signoff.csv`` at commit ``402aaf1``, which changes nothing
+  else.
+* The clone was brought up to commit ``402aaf1``, and run
+  ``release-1.5-top``, ``signoff run signoff/mazurka_1.5.toml --release -j
+  6``, ran alone on the machine from 22:40 to 23:50 UTC. Its ``faults``
+  check, stopped for memory at ``-j 8`` beside the hand-off in run
+  ``release-1.5``, ended at ``-j 6`` in 734 s. The report's last lines::
+
+      PASS  drc          3 of 3 items passed, 3448 s
+              note: the deck ran on 286 of the die's 1428 windows; --seed draws others
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  goals        3 of 3 items passed, 0 s
+      PASS  faults       11 of 11 items passed, 734 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS mazurka_1.5: 32 passed; not applicable: antenna, rebuilt
+
+* On the same build: ``make flat`` (16 of 16 checks), both levels' floorplan
+  and scan checks, ``make verify`` on release 1.5's sources (cache hit 8
+  cycles), ``make verify-counter-clear``, the hold census and ``make drop``
+  (0 failed) passed. ``make census`` met the area target (29,114.8 um2, 4.0%
+  above release 1.2's) and failed on the two hold targets, which are listed
+  (``signoff/pending``). The hand-off views were not written again on this
+  build.
+
+The top's figures from the release run: setup +149.6 ps at SS, hold +8.6 ps
+at FF (``func``), clock skew 35.7 ps, cell area 7,031.5 um2 of which 348.3
+um2 are the 4,491 hold cells, power 186.63 mW at peak load with the slices
+and SRAMs (10.36 mW of it in the top's standard cells), static drop 1.32% in
+the ``ir`` check, 0 DRC markers judged in 286 of 1,428 windows, lines
+99.8% and branches 97.0% covered, and 93.3% of mutants caught, 90.0% of the
+control mutants. ``make drop`` gives 1.751% at 1.25 times peak power at
+``u_slice1`` on VSS, against the specification's 3%.
+
+The slice's release run is run ``release-1.5``, on the previous machine and
+on layouts equal by SHA-256. The top's ``levels`` check read the slice's
+non-release report of run ``signoff-slice-1.5b`` on this build, which passed
+with the same figures.
+
 What was not checked
 --------------------
 
 * A second draw of the top's DRC windows.
 * A local run of the whole CI script. Its steps are the sign-off checks
   named above and the layout steps of ``make r15``.
-* A whole sign-off run of the top that ends, as above, and with it the
-  top's area, power, drop, coverage and mutant figures and its record.
 * The clear phase and the batch phase each watch one case. The filter's
   change has no case at the top with back-pressure or several slices.
 * Crosstalk, and the SRAMs' power, which is estimated.
