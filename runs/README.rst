@@ -895,6 +895,16 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - 0 [#drc]_
      - 138,312
      - ``release-1.5.rst``
+   * - ``hold-top-1.5``
+     - ``mazurka``
+     - hold analysis of the final layouts of releases 1.4 and 1.5
+     - [#norecord]_
+     - [#norecord]_
+     - -9.1 [#unpadded]_
+     - [#norecord]_
+     - [#norecord]_
+     - 138,312
+     - ``release-1.5.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.
@@ -954,6 +964,9 @@ that sign-off judged, and the area is that of the die, which the core fills.
    ``c1c4de5``, which the run judged. Detailed routing ended with no violation
    at either level.
 .. [#reader2] The run read the layouts of commit ``c1c4de5`` and made none.
+.. [#unpadded] The worst hold slack at FF of the top's padded register to
+   register ends of release 1.5 with their hold cells discounted (-3.0 ps
+   in release 1.4).
 
 Commands
 --------
@@ -1335,3 +1348,11 @@ Commands
    (11 of 11) among them, in 70 minutes, alone on the machine. Then ``make
    drop`` passed and ``make census`` failed on the listed hold targets alone
    (record Release 1.5, section Release run of the top).
+
+``hold-top-1.5``
+   OpenSTA at FF in mode ``func`` on the top's final DEF and SPEF of releases
+   1.4 and 1.5, and again with every hold cell removed and wires estimated
+   from placement, with a walk of the top's clock tree (record Release 1.5,
+   section The layout). It found 892 of the 988 padded register to register
+   ends in ``u_router``, which the new tree splits between the two branches
+   below its root. The tree stage was not run again.

@@ -139,12 +139,36 @@ The slice's tree reaches its registers 15 ps sooner at FF (106.2 against
 121.0 ps), and setup gained 25 ps. Hold cells rose at both levels. In the
 slice, 662 of the 1,340 cells are on the slice's inputs, as before. In the
 top, whose RTL and settings are release 1.4's, register to register ends
-took 1,900 cells against 575 (988 ends padded against 414, with -9.0 ps of
-unpadded hold on average against -2.9 ps), and SRAM inputs 123 against 0,
-while the top's tree came out with 17.7 ps of skew against 24.9 ps. The
-cause of the rise in the top's own padding was not found, and no setting was
-changed for it, since release 1.5 changes only the RTL. Both hold targets
-stay missed (``signoff/pending``).
+took 1,900 cells against 575 (988 ends padded against 414, with a worst
+unpadded hold slack of -9.0 ps against -2.9 ps), and SRAM inputs 123 against
+0, while the top's tree came out with 17.7 ps of skew against 24.9 ps. No
+setting was changed for it, since release 1.5 changes only the RTL. Both
+hold targets stay missed (``signoff/pending``).
+
+Run ``hold-top-1.5`` looked for the cause of the top's padding, in a later
+session, on the final layouts of both releases at FF in mode ``func``
+(OpenSTA on each final DEF with its SPEF, and again with every hold cell
+removed and the wires estimated from placement, as the clock tree stage
+times them; the stage databases themselves could not be read by the open
+tools). Of the 988 padded register to register ends, 892 are in
+``u_router`` (254 of 414 in release 1.4). The top's new tree parts into a
+west and an east branch one buffer below its root, and the line between
+them runs through ``u_router``: its read gate and its first sender's gate
+hang in the west branch, its skid gate and second sender's gate and 171 of
+its 248 ungated arrival registers in the east. In release 1.4 all of
+``u_router`` shared the tree down to the fifth level or below. Launch and
+capture clocks of the same 213 ends now share 53 to 60 ps of path against
+250 to 284 ps, so the 5% clock derates act on 265 to 310 ps of unshared
+path, and reconvergence removal gives back 7.4 ps against 33.7 ps. Their
+data delay is unchanged (48 ps), and their slack before repair fell from
++26.7 to -7.2 ps. With each end's release 1.4 credit, 38 of the 259 ends
+under the 5 ps margin would still need padding. ``u_router``'s registers
+moved by 1.4 um (median), while the slices' clock pins report 12 ps less
+insertion delay at FF and 4,411 of the 10,166 clock sinks moved more than 5
+um; why the tree builder cut through ``u_router`` was not tested. The test:
+the clock tree stage of release 1.5 again with release 1.4's slice views,
+and of release 1.4 with release 1.5's. The fix to try: ``u_router``'s four
+gates and arrival registers under one branch after the tree is built.
 
 Release run
 -----------
@@ -260,6 +284,8 @@ folder. In a clean clone of commit ``a2b0f8d`` beside the locked specification
   above release 1.2's) and failed on the two hold targets, which are listed
   (``signoff/pending``). The hand-off views were not written again on this
   build.
+* ``.ci/run`` with an empty ``HOME``, on commit ``402aaf1`` in the working
+  checkout with its own build folder, passed every step in 819 s.
 
 The top's figures from the release run: setup +149.6 ps at SS, hold +8.6 ps
 at FF (``func``), clock skew 35.7 ps, cell area 7,031.5 um2 of which 348.3
@@ -279,8 +305,6 @@ What was not checked
 --------------------
 
 * A second draw of the top's DRC windows.
-* A local run of the whole CI script. Its steps are the sign-off checks
-  named above and the layout steps of ``make r15``.
 * The clear phase and the batch phase each watch one case. The filter's
   change has no case at the top with back-pressure or several slices.
 * Crosstalk, and the SRAMs' power, which is estimated.
