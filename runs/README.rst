@@ -895,6 +895,16 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - 0 [#drc]_
      - 138,312
      - ``release-1.5.rst``
+   * - ``drc-top-1.5-seed15``
+     - ``mazurka``
+     - sign-off DRC alone, second draw of windows
+     - [#drconly]_
+     - [#drconly]_
+     - [#drconly]_
+     - [#drconly]_
+     - 0 [#drc]_
+     - 138,312
+     - ``release-1.5.rst``
    * - ``hold-top-1.5``
      - ``mazurka``
      - hold analysis of the final layouts of releases 1.4 and 1.5
@@ -1348,6 +1358,11 @@ Commands
    (11 of 11) among them, in 70 minutes, alone on the machine. Then ``make
    drop`` passed and ``make census`` failed on the listed hold targets alone
    (record Release 1.5, section Release run of the top).
+
+``drc-top-1.5-seed15``
+   ``signoff run signoff/mazurka_1.5.toml --only drc --seed 15 -j 8`` on the
+   build of run ``release-1.5-top``: PASS, 0 markers judged in 286 of the
+   1,428 windows.
 
 ``hold-top-1.5``
    OpenSTA at FF in mode ``func`` on the top's final DEF and SPEF of releases

@@ -286,6 +286,9 @@ folder. In a clean clone of commit ``a2b0f8d`` beside the locked specification
   build.
 * ``.ci/run`` with an empty ``HOME``, on commit ``402aaf1`` in the working
   checkout with its own build folder, passed every step in 819 s.
+* Run ``drc-top-1.5-seed15``, ``signoff run signoff/mazurka_1.5.toml --only
+  drc --seed 15 -j 8`` on the same build, a second draw of the top's DRC
+  windows: PASS, 0 markers judged in 286 of the 1,428 windows (1,719 s).
 
 The top's figures from the release run: setup +149.6 ps at SS, hold +8.6 ps
 at FF (``func``), clock skew 35.7 ps, cell area 7,031.5 um2 of which 348.3
@@ -304,7 +307,8 @@ with the same figures.
 What was not checked
 --------------------
 
-* A second draw of the top's DRC windows.
+* The top's DRC windows outside its two draws of 286 of 1,428, and the
+  slice's outside its draw of 42 of 208.
 * The clear phase and the batch phase each watch one case. The filter's
   change has no case at the top with back-pressure or several slices.
 * Crosstalk, and the SRAMs' power, which is estimated.
