@@ -46,6 +46,9 @@ DEEP_TIES = [(0x2A1D_F01D, 0x2A1D_F03D), (0x2ACA_3348, 0x2ACA_339E),
 DUPLICATE = 0x00FB_0000
 DUPLICATE_INDEX = 0x15
 DUPLICATE_KEY = 0x0000_D0B1
+DUPLICATE_PAIR = 0x00FB_0002
+DUPLICATE_PAIR_INDEX = 0x16
+DUPLICATE_PAIR_KEY = 0x0000_D0B2
 FILL_FIRST = 0x0F00_0033
 FILL_SECOND = 0x0F00_00B3
 RATE = [0x0A7E_0005, 0x0A7E_0016, 0x0A7E_0027, 0x0A7E_0038]
@@ -242,6 +245,38 @@ def duplicate_neighbors(random_set):
     return fan, pick, [lost, node] + [NO_NODE] * (NEIGHBORS - 2)
 
 
+def duplicate_pair_neighbors(random_set, taken):
+    """Return the 32 neighbors of DUPLICATE_PAIR, all in one filter set, and
+    the neighbor list of the pick that follows, which brings back two of the
+    24 IDs whose tags the set has lost, neighbors in the queue at an even and
+    the next odd place, and nothing else. The merge then meets the two
+    duplicates as both queue heads and both batch heads at once, and must take
+    all four heads in one step."""
+    fan = []
+    tags = set()
+    candidate = 0
+    while len(fan) < NEIGHBORS:
+        candidate += 1
+        node = mix(candidate)
+        index, tag = filter_hash(node)
+        if (index == DUPLICATE_PAIR_INDEX and tag not in tags and node not in random_set
+                and node not in taken and node != NO_NODE):
+            tags.add(tag)
+            fan.append(node)
+
+    # The queue after the first expansion, and its first pick
+    entries = sorted([(distance(DUPLICATE_PAIR_KEY, node), node) for node in fan + [DUPLICATE_PAIR]])
+    pick = next(node for _, node in entries if node != DUPLICATE_PAIR)
+    lost = set(fan[:NEIGHBORS - 8])
+    for place in range(0, len(entries) - 1, 2):
+        first, second = entries[place][1], entries[place + 1][1]
+        if first in lost and second in lost and pick not in (first, second):
+            break
+    else:
+        raise ValueError("no two lost IDs at an even and the next place of the queue")
+    return fan, pick, [first, second] + [NO_NODE] * (NEIGHBORS - 2)
+
+
 def rate_neighbors(random_set, taken):
     """Return four lists of 32 new IDs for the rate checks, each ID in a
     filter set of its own within its list."""
@@ -305,6 +340,14 @@ def build_graphs():
     special[DUPLICATE] = fan
     special[pick] = pick_neighbors
 
+    # Two neighbors that the filter has lost come back together while they
+    # stand side by side in the queue
+    taken = set(special) | {node for neighbors in special.values() for node in neighbors}
+    pair_fan, pair_pick, pair_pick_neighbors = duplicate_pair_neighbors(random_set, taken)
+    assert DUPLICATE_PAIR not in taken and pair_pick not in special
+    special[DUPLICATE_PAIR] = pair_fan
+    special[pair_pick] = pair_pick_neighbors
+
     # Lines of 32 new IDs for the filter and drain rates
     taken = set(special) | {node for neighbors in special.values() for node in neighbors}
     for node, neighbors in zip(RATE, rate_neighbors(random_set, taken)):
@@ -317,7 +360,7 @@ def build_graphs():
     assert len(random_set) == NODES
     for node in (list(special) + [FILL_FIRST, FILL_SECOND] + list(ALIAS_PAIR) + ERROR_CONFLICT
                  + special[ZERO_TAG] + special[TIE] + special[DEEP_TIE]
-                 + special[DUPLICATE] + special[pick][:2]):
+                 + special[DUPLICATE] + special[pick][:2] + special[DUPLICATE_PAIR]):
         assert node not in random_set, hex(node)
     assert FILL_FIRST & 0x7F == FILL_SECOND & 0x7F
     assert all(node & 0x7F == ERROR_ENTRY & 0x7F and node not in special for node in ERROR_CONFLICT)
@@ -459,6 +502,15 @@ def filter_case(graphs):
 
     # A lost filter tag brings an ID in the queue back into a batch
     case.add(1, DUPLICATE, 7, 64, 64, 2, key=DUPLICATE_KEY)
+
+    # Two lost filter tags bring back two IDs that stand side by side in the
+    # queue, so that both queue heads equal both batch heads, on every slice
+    pair_result = search(Command(DUPLICATE_PAIR, 1, 64, 64, 2), DUPLICATE_PAIR_KEY, graphs[0])
+    pair_pick = pair_result.requested[-1]
+    assert len(pair_pick) == 2 and all(node in graphs[0].special[DUPLICATE_PAIR] for node in pair_pick)
+    assert len(pair_result.entries) == NEIGHBORS + 1
+    for slot in (1, 8, 16, 24):
+        case.add(1, DUPLICATE_PAIR, slot, 64, 64, 2, key=DUPLICATE_PAIR_KEY)
 
     # One query a slice, alone, for the filter and drain rates. The bench
     # times the four batches of the entry node's line and a result of 64.

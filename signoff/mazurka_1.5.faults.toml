@@ -54,3 +54,10 @@ fails = "bench"
 [[fault]]
 patch = "eco/oldest_batch/faults/packer_lowest_first.patch"
 fails = "bench"
+
+# The queue merger taking the second batch head where both queue heads equal
+# both batch heads, so that one ID enters the queue twice, which the filter
+# run's pair of IDs brought back by lost filter tags must catch
+[[fault]]
+patch = "tests/faults/merge_equal_heads.patch"
+fails = "bench"
