@@ -49,6 +49,13 @@ a new build of commit ``a2b0f8d`` gave the same files, a run with
 ``release-1.5-top`` signed off the top as a release run on that build
 (SIGNOFF PASS, 32 checks, record 20 of 20, faults 11 of 11).
 
+After the release runs the ``filter`` run gained a case in which both queue
+heads equal both batch heads, with a twelfth fault of the top that the case
+catches (run record Bench at both levels, section Both queue heads equal to
+both batch heads). The release's RTL and layouts did not change. Only the
+top's faults check and the benches were run again on the new cases (run
+``faults-top-1387dfb``, 12 of 12); the release runs were not repeated.
+
 Against release 1.4: setup at SS +131.5 ps in the slice, +149.6 ps in the
 top and +139.1 ps flat, hold at FF +12.1, +8.6 and +8.8 ps, cell area of the
 whole design 29,114.8 um2 against 28,687.0, the worst drop at 1.25 times

@@ -915,6 +915,76 @@ that sign-off judged, and the area is that of the die, which the core fills.
      - [#norecord]_
      - 138,312
      - ``release-1.5.rst``
+   * - ``mut-merge-1387dfb``
+     - ``mazurka``
+     - RTL bench, ``filter`` run on a hand-made fault
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - ``bench.rst``
+   * - ``faults-top-1387dfb``
+     - ``mazurka``
+     - sign-off faults alone, PASS
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - ``bench.rst``
+   * - ``bench-top-1387dfb``
+     - ``mazurka``
+     - sign-off bench, release 1.5, PASS
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - ``bench.rst``
+   * - ``bench-slice-1387dfb``
+     - ``search_slice``
+     - sign-off bench, release 1.5, PASS
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - ``bench.rst``
+   * - ``bench-12-1387dfb``
+     - ``mazurka``
+     - sign-off bench, the frozen sources, PASS
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - ``bench.rst``
+   * - ``bench-cc-1387dfb``
+     - ``mazurka``
+     - sign-off bench, the counter-clear ECO's sources, PASS
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - [#nolayout]_
+     - ``bench.rst``
+   * - ``ci-1387dfb``
+     - both
+     - slice placed, early sign-off, every CI step passed
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - [#ci]_
+     - ``bench.rst``
 
 .. [#nolayout] The run made no layout and timed none. It checked models,
    ran the bench on the RTL, measured coverage or simulated netlists.

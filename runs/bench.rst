@@ -182,3 +182,64 @@ no port or register can show them. The return buffer's own assertion stops
 mutant 5 in an ordinary run ("return beats out of order"), but the mutant runs
 leave assertions out. No monitor of internal signals was added, because the
 sign-off bench may not reach inside the design and also runs on the netlists.
+
+Both queue heads equal to both batch heads
+------------------------------------------
+
+A reported one-line fault of release 1.5's queue merger passed every CI test.
+With the first queue head equal to the first batch head, the merge tests the
+second heads for equality (``slice_queue_merger.sv``, ``else if
+(order11[0])``). The fault makes that a second test for less-than
+(``order11[1]``), so where the second heads are equal the merge takes the
+second batch head, keeps the second queue head, and lets that ID into the
+queue a second time. No case brought back two IDs that stand side by side in
+the queue at once, so the branch never ran.
+
+The ``filter`` run's phase 1 now also starts node ``DUPLICATE_PAIR`` on slots
+1, 8, 16 and 24, one a slice, with search length and K of 64 and hop limit 2.
+Its 32 neighbors share one filter set, so the set keeps the last 8 tags and
+loses the first 24. The pick that follows has a line of two of those 24 IDs
+and nothing else, and they stand at places 2 and 3 of the queue, so after
+one step of two queue entries the merge meets both pairs of heads equal. The
+result holds 33 entries. The generator (``model/gen_cases.py``) asserts that
+the pick's batch holds the two IDs and that the result holds 33 entries; the
+assertion failed on a scratch graph whose pick line held only one of them.
+Only ``filter.hex`` and ``graph.hex`` changed: the run has 58 commands
+instead of 54 and 12,642 cycles instead of 12,234. The bench's own files
+are unchanged.
+
+Run ``mut-merge-1387dfb``: the fault made by hand in a scratch copy of
+release 1.5's patched sources, built with sign-off's bench command, and
+``+test=filter`` run with the case files before and after the change. With
+the old files the run ended ``BENCH PASS``; with the new ones::
+
+    BENCH FAIL at 6790.6 ns: slot 24 header 0000000000180222, model 0000000000180221
+
+The header's ``n`` is 34 where the model's is 33.
+
+The fault is now ``tests/faults/merge_equal_heads.patch``, a ``[[fault]]`` of
+the top of release 1.5. Run ``faults-top-1387dfb``: ``signoff run
+signoff/mazurka_1.5.toml --only faults -j 6``, on the working tree that was
+committed as ``1387dfb`` (the generator's assertion was added during the run
+and leaves the case files as they were)::
+
+    PASS  faults       12 of 12 items passed, 705 s
+
+The fault failed the ``filter`` run, with the line above, and passed the
+other eleven.
+
+Runs ``bench-top-1387dfb``, ``bench-slice-1387dfb`` and ``bench-12-1387dfb``:
+``--only lock,design,bench`` passed for ``signoff/mazurka_1.5.toml`` (16 of
+16), ``signoff/search_slice_1.5.toml`` (15 of 15) and ``signoff/mazurka.toml``,
+on the frozen sources (16 of 16). The workload figures did not move: 0.833, 0.833 and 0.853
+distances a cycle. Run ``bench-cc-1387dfb``: the same for
+``signoff/mazurka_counter_clear.toml`` passed (16 of 16, 0.853). The bench
+notes of ``tb/`` are locked with the specification, so they do not describe
+this case; this record and the generator's comments do.
+
+Run ``ci-1387dfb``: ``.ci/run`` with an empty HOME in a clean clone of
+``1387dfb`` passed every step in 13 min 35 s. The mutant draws, unchanged
+since the RTL is, caught 28 of 30 and 18 of 20 control mutants in the top and
+28 of 30 and 20 of 20 in the slice, with the same survivors as release 1.5's
+release runs. Coverage stayed at 99.8% of lines and 97.0% of branches in the
+top and 100% and 97.3% in the slice.
